@@ -1,0 +1,102 @@
+# Loure-PTW page-table walker, one flat level, from the specification's targets
+kind = "block"
+kit = "asap7"
+
+# planned size is about 48,000 cells; this is a ceiling at twice that
+cells = 96000
+
+[timing]
+# longest set_max_delay on a clock-domain crossing or an asynchronous input: one core period
+max_delay_ns = 1.176
+
+# functional mode: core clock 850 MHz, APB clock 100 MHz and asynchronous to it
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "pclk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# scan shift at 100 MHz on both clock ports
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# south edge, functional mode
+[[timing.port]]
+name = "miss_*"
+modes = ["func"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["func"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+
+[[timing.port]]
+name = "m_axi_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "snp_*"
+modes = ["func"]
+input_ns = [0.0, 0.640]
+output_ns = [0.0, 0.640]
+
+# north edge
+[[timing.port]]
+name = "apb_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# every port, every mode
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[limits]
+# 3% per rail at 1.25 times power-virus power; static drop scales with current, so 2.4% at the virus's own power
+ir_drop_pct = 2.4
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# SRAM power for the drop analysis, at 850 MHz with an access every cycle
+[power.macro_mw]
+fakeram_256x128 = 3.0
+fakeram7_64x256 = 3.0
+fakeram_256x64 = 1.5
+fakeram7_256x34 = 1.0
+
+# sustained workload: one miss in, one table line consumed and one reply out per cycle
+[[goal]]
+figure = "bench_misses_per_kcycle"
+min = 950
+
+[[goal]]
+figure = "bench_lines_per_kcycle"
+min = 950
+
+[[goal]]
+figure = "bench_replies_per_kcycle"
+min = 950
