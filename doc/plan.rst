@@ -1,0 +1,627 @@
+=======================
+Loure-PTW specification
+=======================
+
+Loure-PTW walks the four-level page tables of one L2 quadrant of the GPU's
+shared-virtual-memory MMU. The GPU carries four of them, one per quadrant. The
+block accepts misses from the quadrant's L2 TLBs, coalesces misses that need
+the same table lines, reads table lines from the coherent fabric over a 512-bit
+AXI4 read port into a 256-line table-line cache, and returns one reply per miss.
+Host stores to page tables arrive as snoops. A snoop that hits invalidates the
+line and restarts every walk that used it.
+
+The block is one flat level in ASAP7 (top module ``ptw``), of about 48,000
+cells and nine SRAM macros. Its ports, formats, registers and the outcome of
+colliding requests are given in Loure-PTW interface. Measured figures are kept
+in the runs table, and none are quoted here.
+
+Targets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - target
+   * - core clock ``clk``
+     - 1.176 ns (850 MHz) at SS, 0.63 V, 100 C, with hold also closed at FF
+   * - clock uncertainty
+     - 35 ps setup, 8 ps hold
+   * - APB clock ``pclk``
+     - 10 ns, asynchronous to ``clk``
+   * - modes
+     - ``func`` and ``shift`` (both clocks at 10 ns in shift)
+   * - core clock skew
+     - 80 ps or less
+   * - threshold voltage mix
+     - LVT unrestricted, SLVT at most 35% of cells
+   * - outline
+     - 2.5:1 rectangle, long side south, 52% starting utilization, fixed at RTL freeze
+   * - layers
+     - M1 to M7 for signals, M8 and M9 for power
+   * - static IR drop
+     - 3% per rail at 1.25 times power-virus power (2.4% at the virus's power)
+   * - throughput
+     - 950 or more misses, table lines and replies per 1,000 cycles in the workload run
+   * - size
+     - about 48,000 cells at synthesis, set by ``WALKERS``
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - unit
+     - module
+     - contents
+   * - miss intake and coalescer
+     - ``ptw_intake``
+     - two-entry skid buffer at the port, key compare against every walker,
+       merge-or-allocate decision in one cycle
+   * - walkers
+     - ``ptw_walker``
+     - ``WALKERS`` copies, one walk each, with context, VPN, level, current line
+       address, PA[21:6] of each consumed line, list flag and follow link
+   * - table-line cache
+     - ``ptw_line_cache``
+     - lookup arbiter, tag SRAM, four data SRAMs, valid and way-reserved
+       flip-flops, filter position of each line, install buffer, entry select
+   * - fabric read
+     - ``ptw_fabric_rd``
+     - AR arbiter and output register, 512-bit R skid buffer, fill
+   * - snoop filter
+     - ``ptw_snoop_filter``
+     - two way SRAMs, 512 valid flip-flops, the snoop pipeline, compare against
+       every walker's lines
+   * - miss buffer
+     - ``ptw_miss_buffer``
+     - two bank SRAMs, a free bitmap per bank, a linked list per walker
+   * - reply
+     - ``ptw_reply``
+     - completion queue of leaf lines, list drain, output register at the port
+   * - registers
+     - ``ptw_regs``
+     - APB slave on ``pclk``, request and acknowledge handshake to the core
+       registers
+   * - memory BIST
+     - ``ptw_mbist``
+     - March C- on all nine SRAMs at once
+   * - wrappers
+     - ``ptw_sram_*``, ``ptw_clock_gate``, ``ptw_sync``, ``ptw_reset_sync``
+     - SRAM macro with its BIST multiplexer, clock gate cell, two-flop
+       synchronizer, reset synchronizer
+
+``WALKERS`` is 32 as planned and may be set from 24 to 48. After the first
+synthesis it is set to the value whose synthesized cell count lies nearest
+48,000. Hold, scan and clock tree buffers come on top of that count.
+
+Operation
+=========
+
+Walks
+-----
+
+A walk reads one table line per level, L0 to L3. The line address at level L
+is the table base followed by bits [8:3] of the level index, and the entry is
+bits [2:0] of that index. The table base of L0 is the context's root register
+and that of each deeper level is the address in the entry read one level up.
+Levels 0 to 2 use only the entry's valid bit and address, and level 3 is the
+leaf. A walk ends at the leaf, at an entry whose valid bit is 0, or at a line
+that returned a bus error. Each walk reads its lines through the cache. A
+walker keeps its current line address in full and bits PA[21:6] of every line
+it has consumed, for the snoop compare.
+
+Intake
+------
+
+A miss is taken into a two-entry skid buffer at the port and decided in stage
+I1, in arrival order. Its line key at level L is its context together with the
+VPN bits above the entry index of L (L0 VPN[35:30], L1 VPN[35:21], L2
+VPN[35:12], L3 VPN[35:3]). In I1 the key is compared at all four levels with
+every walker, each comparison qualified by the walker's level, since a walk
+reads only the lines of its current and deeper levels. The deepest qualified
+match decides, and among walks that match at the same level the lowest walker
+index is taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - deepest match
+     - decision
+   * - L3, leaf line not yet consumed
+     - full merge: the miss is prepended to the walk's list in the miss buffer
+       and takes no walker
+   * - L0, L1 or L2
+     - a free walker is allocated and follows the matching walk at that level
+   * - none
+     - a free walker is allocated and starts at L0
+
+A walker allocated in cycle *c* is compared from cycle *c* + 1 on. A follower
+issues no lookup until it is released and then starts at L0, where it finds the
+shared lines in the cache. The leader releases its followers when its install
+of the shared line completes or is dropped (at once, if it consumed that line
+from a hit), and at once when it faults, aborts or ends. The link is cleared on
+release. A follower allocated in the cycle in which its leader releases is
+released in the next cycle. A walk accepts merges until the cycle in which its
+leaf line is consumed.
+
+The skid buffer stops accepting (``miss_ready`` low) while the head miss cannot
+be decided: no free walker for an allocation, no room in the miss buffer for a
+merge, ``CTRL.ENABLE`` at 0, BIST running, or core reset.
+
+Lookup
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - stage
+     - action
+   * - L0
+     - round-robin choice among walkers requesting a lookup
+   * - L1
+     - tag SRAM read of row PA[11:6]
+   * - L2
+     - four tags (PA[43:12]) compared under the valid flip-flops, data SRAM
+       address {set, way} presented on a hit, victim way reserved on a miss
+   * - L3
+     - line read from the four data SRAMs
+   * - L4
+     - entry selected and the walker updated
+
+Lookups own the tag SRAM. Hits do not write it. Each consumed line takes one
+data SRAM access, the read of a hit or the write of a fill, and fills have
+priority. A lookup that loses the data SRAMs to a fill in its L2 cycle repeats
+from L0 with a new tag and valid check, because the fill may have replaced the
+line that it matched.
+
+On a miss the victim is the way named by the row's round-robin pointer, skipping
+ways already reserved. The reservation is a flip-flop per line and keeps two
+fills off one way. With all four ways of the set reserved, the walk reads the
+line without a reservation and the line is not installed.
+
+Fetch and fill
+--------------
+
+A walk that misses issues a single-beat 64-byte read with ARID = {generation,
+walker}. Each walker has at most one read outstanding. The R skid buffer takes a
+beat in every cycle in which it has room. In the fill cycle the walker consumes
+its entry from the beat, the data SRAMs are written at the reserved way, and the
+valid flip-flop of that way is cleared, together with the filter valid bit that
+the way's line names. The line then waits in the install buffer. A fill without
+a reservation, or one that finds the install buffer full, writes no SRAM and is
+not installed, and any way it reserved is released. A line that returned a bus
+error is consumed as a fault and is not installed.
+
+Install
+-------
+
+The install buffer holds four lines and completes them one at a time, in fill
+order.
+
+#. The tag row is read in a cycle with no lookup. The install is dropped if the
+   row shows its line valid in another way, or if a snoop has cancelled it.
+#. The row is rewritten with the new tag and the advanced pointer, in a later
+   cycle with no lookup. The tag SRAM has no write mask, so the whole row is
+   written.
+#. The filter entry (PA[43:14] and the cache way) is written in filter set
+   PA[13:6], in a cycle in which no snoop reads that way's SRAM, and only while
+   no snoop holds that filter set in S1, S2 or S3. An invalid filter way is
+   taken first. In a full set one way is evicted, and the cache valid bit of the
+   line it names is cleared.
+#. The cache valid bit and the filter valid bit are set together, last.
+
+The cache keeps, beside each valid flip-flop, PA[13:12] of its line and the
+filter way that holds it. Whenever a cache valid bit is cleared or its way
+refilled, the filter valid bit it names is cleared, so the filter holds exactly
+the cached lines. A dropped install releases its way. No walk depends on a
+filter entry, so an install never waits for a filter way and an eviction aborts
+nothing.
+
+Snoop
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - stage
+     - action
+   * - S0
+     - handshake into the skid buffer
+   * - S1
+     - valid ways of filter set PA[13:6] read, line address PA[43:6] compared in
+       full with every walker's current line and with every install from the
+       fill cycle on, PA[21:6] compared with every walker's consumed lines
+   * - S2
+     - filter tags PA[43:14] compared
+   * - S3
+     - filter and cache valid bits of a hit cleared, matching installs cancelled
+       and the cache and filter positions of an install matched in S1 cleared,
+       dependent walks aborted
+   * - S4
+     - ``snp_ack_valid`` and ``snp_ack_id`` driven
+
+A walker's current line is the line it is looking up or fetching. The snoop
+path uses only the filter SRAMs and flip-flops, so ``snp_ready`` is never
+lowered for installs and the pipeline takes one snoop per cycle. A partial
+match can abort a walk needlessly, but can never miss one.
+
+Abort
+-----
+
+An abort comes from a snoop (in S3) or from a write to a root register. The
+aborted walk restarts at L0 with its miss list intact. Its follow link is
+cleared, and its followers are released. A completion of that walker queued or
+being drained in the reply unit is dropped, and no reply of that walker is
+loaded into the output register in or after the abort cycle. A walk aborted
+with a read outstanding accepts and discards the beat when it returns, then
+releases its reserved way and restarts. A write to ``ROOT[c]`` aborts every
+walk of context *c*, draining ones included, in the cycle in which the new root
+is stored, before the APB access completes.
+
+Reply
+-----
+
+When the leaf line is consumed, its eight entries and the walk's own miss go to
+the completion queue. The reply unit sends the walk's own reply, then reads the
+walk's list one entry per cycle and sends each merged miss the entry that its
+VPN[2:0] selects, with status computed from its own access. The walker stays
+allocated until its list is drained, so that a snoop to any of its lines
+restarts it with the undrained part of its list. A restarted walk whose own
+reply was already loaded does not send it again. Merges write the bank that the
+drain is not reading. When only that bank has room, the merge takes it and the
+drain waits a cycle.
+
+Registers and BIST
+------------------
+
+The registers live in the ``clk`` domain. The APB slave on ``pclk`` passes each
+access across a request and acknowledge handshake. BIST may start only while
+``CTRL.ENABLE`` is 0 and the block is idle. Once started, ``miss_ready`` and
+``snp_ready`` are low, snoops already accepted complete, and March C- then runs
+on all nine macros at once over 256 addresses. A macro shallower than 256 words
+is enabled only below its depth. At the end every cache and filter valid bit and
+every miss list is cleared.
+
+Resets
+------
+
+Each clock domain has its own reset synchronizer, with asynchronous assertion
+and synchronous release. All other flip-flops reset synchronously from it,
+because ASAP7 scan flip-flops have no asynchronous reset. Datapath registers
+that need no reset have none. A core reset alone clears walks, cache and filter
+valid bits, miss lists, queues and registers. It keeps the acks of accepted
+snoops, holds a presented AR until accepted, and advances the ARID generation
+(flip-flops without reset) at its release, so that beats of older reads are
+accepted and dropped. An APB reset alone returns the APB slave and its side of
+the handshake to idle. Port behaviour in each reset is given in Loure-PTW
+interface, section Resets.
+
+Protocol models
+---------------
+
+The snoop, fill, install, abort and reset rules are model-checked in Murphi
+before their RTL is written, in two models run by ``make model``. The message
+model treats walks, reads, fills, installs, snoops and a core reset as atomic
+messages on two lines that share one cache set and one filter set. The pipeline
+model follows the intake, lookup, fill, install and snoop stages cycle by cycle
+with the stalls and bypasses stated here. Both check that no reply after an ack
+uses a line older than that snoop, that the filter holds exactly the cached
+lines, that a line is cached in at most one way, that every miss gets one reply
+and every snoop one ack in order, and that no state deadlocks. What each model
+leaves out is stated in its own file, and its runs are recorded in the runs
+table.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 14 56
+
+   * - macro
+     - count
+     - footprint (um)
+     - use
+   * - fakeram_256x128
+     - 4
+     - 16.72 x 84.0
+     - line data, one 128-bit quarter of every line, address {set, way}
+   * - fakeram7_64x256
+     - 1
+     - 33.25 x 46.8
+     - line tags, one row per set with four tags PA[43:12] and the round-robin
+       pointer
+   * - fakeram_256x64
+     - 2
+     - 16.72 x 42.0
+     - miss buffer banks, entries 0 to 255 and 256 to 511, entry {tag, access,
+       VPN[2:0], next}
+   * - fakeram7_256x34
+     - 2
+     - 8.93 x 42.0
+     - snoop filter, one SRAM per way, entry {PA[43:14], cache way}
+
+The footprints, from the macros' LEF, add up to 9,329 um². The nine macros have
+1,052 data, address and control inputs in total, with every pin of a macro on
+one vertical edge on M4.
+
+The macros' views are typical only, so their timing carries a 10% derate and
+every macro timing figure is an estimate. Read data is registered in the macro
+and valid in the cycle after the read, and a read during a write returns the old
+word. The typical view gives 218 ps from clock to read data and 50 ps of setup
+and of hold on every input. With the derate, a stage that starts at a macro read
+has an estimated 1,176 - 35 - 240 = 901 ps for its logic and the setup of the
+capturing flip-flop. Macro inputs need an estimated 55 ps of hold, which is met
+with hold buffers in the pin channels.
+
+The kit's macro Liberty carries its own power. The flow gives sign-off copies
+without it, made at build time, so that SRAM power is the specification's figure
+alone (see Power). The project writes behavioural models of all four macros,
+because fakeram7_64x256 ships none.
+
+Clocks, modes and crossings
+===========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 30 35
+
+   * - clock
+     - port
+     - ``func``
+     - ``shift``
+   * - core
+     - ``clk``
+     - 1.176 ns
+     - 10 ns
+   * - APB
+     - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+The ``clk`` tree is rooted at the north pin with a trunk to the centre of the
+core. The SRAM clock pins join the register tree rather than a separate macro
+tree. Flip-flops and clock buffers are LVT, and SLVT is used only where a path
+needs it. Clock gates are the kit's ICG cell behind ``ptw_clock_gate``, with
+``scan_en`` as test enable. The ``pclk`` domain is the APB slave and its side
+of the handshake, near the north pins.
+
+The crossings are the register handshake (request and acknowledge through
+two-flop synchronizers, with data held while the request is up), the core-reset
+status into the ``pclk`` domain, and the two resets. Each carries a
+``set_max_delay`` of one core period (1.176 ns) and no hold check.
+
+Floorplan
+=========
+
+Size
+----
+
+The outline is derived from the synthesized area at 52% starting utilization.
+Until the first synthesis the cell area is an estimate of 7,000 um² for 48,000
+cells. The core margin is four rows, and the row count is rounded to an even
+number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - quantity
+     - value
+   * - macro footprints
+     - 9,329 um²
+   * - synthesized cells (estimate)
+     - 7,000 um²
+   * - core area needed at 52%
+     - (9,329 + 7,000) / 0.52 = 31,402 um²
+   * - rows
+     - 412 rows of 0.27 um
+   * - die
+     - 283.5 x 113.4 um (2.5:1)
+   * - core
+     - 281.34 x 111.24 um, 31,296 um², 1.08 um inside the die
+   * - starting utilization
+     - 16,329 / 31,296 = 52.2%
+
+The floorplan script recomputes these from the synthesized netlist, and the
+outline is fixed at RTL freeze. Hold buffers on the SRAM inputs, scan flip-flops
+and clock buffers are added after the count and raise the utilization above the
+starting one.
+
+Regions
+-------
+
+Macros obstruct M1 to M4 only, so M5 to M7 cross them. Each macro pair is
+mirrored about a shared 10 um channel with its pins facing the channel, which
+leaves room for the pin wires and about five hold buffers per input. Macros
+keep a 2 um halo. The rows between the south pins and the macros (14 um) hold
+the port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - region
+     - contents
+   * - south, east 60%
+     - R pins, the R skid buffer and entry select in the rows above them, the
+       four data SRAMs above those as two mirrored pairs centred on the R pins
+   * - centre
+     - tag SRAM on the west side of the data SRAMs, the lookup pipeline, the
+       walkers and coalescer between the data SRAMs and the intake
+   * - south, middle
+     - snoop and AR pins, the filter SRAMs as a mirrored pair above them, the
+       snoop pipeline next to the walkers
+   * - south-west
+     - miss and reply pins, intake and reply unit, the miss buffer banks as a
+       mirrored pair above them
+   * - north
+     - APB, clock, reset and scan pins, registers, BIST, synchronizers
+
+The data SRAMs stand 84 um tall in a 111 um core. The south edge holds 823 pins
+and the north edge 119, listed in Loure-PTW integration notes, section Pins. R
+data enters in the fabric's bit order, which interleaves the four 128-bit lanes
+pin by pin. The skid buffer and entry select therefore gather each lane across
+the whole R span, and this area has the densest switching and the most clock
+buffers in the block.
+
+Port budgets
+============
+
+The internal budget of a port is the period less the external delay and the
+35 ps setup uncertainty, counted from the mean clock arrival at the port
+registers. Drivers are BUFx2_ASAP7_75t_L and loads 5 fF on every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 20 15 20
+
+   * - interface
+     - clock
+     - external delay
+     - period
+     - internal budget
+   * - miss in
+     - ``clk``
+     - 590 ps
+     - 1,176 ps
+     - 551 ps
+   * - reply out
+     - ``clk``
+     - 590 ps
+     - 1,176 ps
+     - 551 ps
+   * - snoop and ack
+     - ``clk``
+     - 640 ps
+     - 1,176 ps
+     - 501 ps
+   * - AXI read
+     - ``clk``
+     - 470 ps
+     - 1,176 ps
+     - 671 ps
+   * - APB
+     - ``pclk``
+     - 4,000 ps
+     - 10,000 ps
+     - 5,965 ps
+   * - scan (``shift``)
+     - both
+     - 4,000 ps
+     - 10,000 ps
+     - 5,965 ps
+
+Receiving ports (miss, snoop, R) have a two-entry skid buffer at the pins, so
+their ready is a flip-flop output and their inputs go straight into flip-flops.
+Sending ports (reply, AR) drive valid and data from flip-flops and take the
+incoming ready (``rsp_ready``, ``m_axi_arready``) directly as the load enable of
+those flip-flops, and the path from the ready pin to that enable must fit the
+budget.
+
+Power
+=====
+
+Grid
+----
+
+Signals use M1 to M7 and the mesh uses M8 and M9. Rails are on M1 and M2, with
+straps on M5 and M6 brought up through M7 and M8 to M9. The SRAMs get M5 straps
+over their M4 supply pins. Straps over the south half take M5 to M7 tracks from
+the R bus, so their pitch there is set from the drop map of the virus run.
+
+Bumps
+-----
+
+The bumps lie on a 50 um grid over the block, alternating VDD and VSS in both
+directions, and feed M9. The grid is centred on the die: columns at x = 16.75,
+66.75, 116.75, 166.75, 216.75 and 266.75 um, rows at y = 31.7 and 81.7 um. The
+bump at the south-west corner of the grid is VDD, which gives six bumps of each
+net. The drop analysis is fed at the M9 straps of each bump's net under its
+pad, taken as 16 um square.
+
+IR budget
+---------
+
+Static drop scales with current, so the specification's 3% at 1.25 times the
+virus's power is held as 3% / 1.25 = 2.4% at the virus's own power. The analysis
+runs at the typical corner (0.70 V), where 2.4% is 16.8 mV on each rail. The
+block is one flat level, so the whole budget is its own.
+
+SRAM power for the drop analysis is the specification's, at 850 MHz with an
+access every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 20 20
+
+   * - macro
+     - count
+     - each
+     - total
+   * - fakeram_256x128
+     - 4
+     - 3.0 mW
+     - 12.0 mW
+   * - fakeram7_64x256
+     - 1
+     - 3.0 mW
+     - 3.0 mW
+   * - fakeram_256x64
+     - 2
+     - 1.5 mW
+     - 3.0 mW
+   * - fakeram7_256x34
+     - 2
+     - 1.0 mW
+     - 2.0 mW
+   * - all
+     - 9
+     -
+     - 20.0 mW
+
+The 20.0 mW draw 28.6 mA at 0.70 V. The virus run, in which every walker is
+busy and each cycle brings a miss, a snoop and a line with about half its bits
+toggling, gives the activity for cell power. Its power and drop figures are in
+the runs table. Hot spots are cleared with added straps and vias and by
+spreading clock buffers, and setup and hold are rechecked at both corners after
+each change.
+
+Scan
+====
+
+Scan is full, with 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``.
+Chains 0 to 14 hold the ``clk`` domain and chain 15 the ``pclk`` domain, so no
+chain crosses clocks. ``scan_en`` selects shift and is the clock gates' test
+enable. ``test_mode`` bypasses the reset synchronizers, whose flip-flops stay
+off the chains, and no chain ends on a synchronizer's first stage. The RTL ties
+``scan_out`` low, and the flip-flops are swapped for scan flip-flops and
+stitched by location in the layout. ASAP7's scan flip-flop has only an inverted
+output, so a chain may invert its data.
+
+Verification
+============
+
+The testbench ``ptw_tb`` checks the ports against a reference model written from
+this specification and Loure-PTW interface. Its runs are selected by
+``+test=<name>``, at most twelve, under 40 s together. The ``workload`` run
+sustains traffic and prints ``FIGURE misses_per_kcycle``, ``FIGURE
+lines_per_kcycle`` and ``FIGURE replies_per_kcycle``, each with a target of 950
+or more. With lookups taking every tag SRAM cycle the workload reaches its line
+rate from cache hits. The ``virus`` run gives the activity for power, and caches
+almost nothing because installs find few free tag cycles. Each finding of the
+design review names the run that covers it (Design review). The bench also
+asserts the snoop ack bound and valid and ready stability on the reply and AR
+ports in every run.
+
+The project's own checks cover the rest: a scan shift simulation through every
+chain, a short four-state simulation in which no control output is unknown after
+reset, and a script that holds the placed design to the floorplan and scan
+targets above.
