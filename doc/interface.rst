@@ -474,9 +474,9 @@ Registers
 =========
 
 The APB slave has no ``pprot`` or ``pstrb``, and a write writes the whole
-register. An access is two or more ``pclk`` cycles long: ``apb_pready`` is low
-in the access phase while the request crosses to the ``clk`` domain and back,
-and is high for the one cycle in which the access ends. With ``clk`` at its
+register. ``apb_pready`` is low in the access phase while the request crosses
+to the ``clk`` domain and back, and is high for the one cycle in which the
+access ends. With ``clk`` at its
 functional period, ``apb_pready`` rises within 6 ``pclk`` cycles of the first
 cycle of the access phase. ``apb_prdata`` is valid with ``apb_pready`` on a
 read, and 0 otherwise.

@@ -104,27 +104,21 @@ Operation
 Walks
 -----
 
-A walk reads one table line per level, L0 to L3. The line address at level L
-is the table base followed by bits [8:3] of the level index, and the entry is
-bits [2:0] of that index. The table base of L0 is the context's root register
-and that of each deeper level is the address in the entry read one level up.
-Levels 0 to 2 use only the entry's valid bit and address, and level 3 is the
-leaf. A walk ends at the leaf, at an entry whose valid bit is 0, or at a line
-that returned a bus error. Each walk reads its lines through the cache. A
-walker keeps its current line address in full and bits PA[21:6] of every line
-it has consumed, for the snoop compare.
+A walk reads one table line per level, L0 to L3, at the addresses given in
+Loure-PTW interface, section Walk addresses, and ends at the leaf, at an entry
+whose valid bit is 0, or at a line that returned a bus error. Each walk reads
+its lines through the cache. A walker keeps its current line address in full
+and bits PA[21:6] of every line it has consumed, for the snoop compare.
 
 Intake
 ------
 
 A miss is taken into a two-entry skid buffer at the port and decided in stage
-I1, in arrival order. Its line key at level L is its context together with the
-VPN bits above the entry index of L (L0 VPN[35:30], L1 VPN[35:21], L2
-VPN[35:12], L3 VPN[35:3]). In I1 the key is compared at all four levels with
-every walker, each comparison qualified by the walker's level, since a walk
-reads only the lines of its current and deeper levels. The deepest qualified
-match decides, and among walks that match at the same level the lowest walker
-index is taken.
+I1, in arrival order. In I1 its merge key at each level (Loure-PTW interface,
+section Walk addresses) is compared with that of every walker, each comparison
+qualified by the walker's level, since a walk reads only the lines of its
+current and deeper levels. The deepest qualified match decides, and among walks
+that match at the same level the lowest walker index is taken.
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +199,7 @@ The install buffer holds four lines and completes them one at a time, in fill
 order.
 
 #. The tag row is read in a cycle with no lookup. The install is dropped if the
-   row shows its line valid in another way, or if a snoop has cancelled it.
+   row shows its line valid in another way.
 #. The row is rewritten with the new tag and the advanced pointer, in a later
    cycle with no lookup. The tag SRAM has no write mask, so the whole row is
    written.
@@ -216,12 +210,14 @@ order.
    line it names is cleared.
 #. The cache valid bit and the filter valid bit are set together, last.
 
+A snoop to the line cancels the install at any step (see Snoop), and a
+cancelled or dropped install releases its way.
+
 The cache keeps, beside each valid flip-flop, PA[13:12] of its line and the
 filter way that holds it. Whenever a cache valid bit is cleared or its way
 refilled, the filter valid bit it names is cleared, so the filter holds exactly
-the cached lines. A dropped install releases its way. No walk depends on a
-filter entry, so an install never waits for a filter way and an eviction aborts
-nothing.
+the cached lines. No walk depends on a filter entry, so an install never waits
+for a filter way and an eviction aborts nothing.
 
 Snoop
 -----
@@ -236,8 +232,8 @@ Snoop
      - handshake into the skid buffer
    * - S1
      - valid ways of filter set PA[13:6] read, line address PA[43:6] compared in
-       full with every walker's current line and with every install from the
-       fill cycle on, PA[21:6] compared with every walker's consumed lines
+       full with every walker's current line and with every pending install,
+       PA[21:6] compared with every walker's consumed lines
    * - S2
      - filter tags PA[43:14] compared
    * - S3
@@ -247,10 +243,13 @@ Snoop
    * - S4
      - ``snp_ack_valid`` and ``snp_ack_id`` driven
 
-A walker's current line is the line it is looking up or fetching. The snoop
-path uses only the filter SRAMs and flip-flops, so ``snp_ready`` is never
-lowered for installs and the pipeline takes one snoop per cycle. A partial
-match can abort a walk needlessly, but can never miss one.
+A walker's current line is the line it is looking up or fetching. A fill of the
+snooped line in S1, S2 or S3 is compared as it enters the install buffer and is
+cancelled too, because its data may predate the store and the walker that
+fetched it is aborted in S3. The snoop path uses only the filter SRAMs and
+flip-flops, so ``snp_ready`` is never lowered for installs and the pipeline
+takes one snoop per cycle. A partial match can abort a walk needlessly, but can
+never miss one.
 
 Abort
 -----
@@ -262,7 +261,7 @@ being drained in the reply unit is dropped, and no reply of that walker is
 loaded into the output register in or after the abort cycle. A walk aborted
 with a read outstanding accepts and discards the beat when it returns, then
 releases its reserved way and restarts. A write to ``ROOT[c]`` aborts every
-walk of context *c*, draining ones included, in the cycle in which the new root
+walk of context *c*, draining ones included, in the cycle after the new root
 is stored, before the APB access completes.
 
 Reply
@@ -450,7 +449,7 @@ the port registers.
 
    * - region
      - contents
-   * - south, east 60%
+   * - south, east 64%
      - R pins, the R skid buffer and entry select in the rows above them, the
        four data SRAMs above those as two mirrored pairs centred on the R pins
    * - centre
@@ -465,12 +464,13 @@ the port registers.
    * - north
      - APB, clock, reset and scan pins, registers, BIST, synchronizers
 
-The data SRAMs stand 84 um tall in a 111 um core. The south edge holds 823 pins
-and the north edge 119, listed in Loure-PTW integration notes, section Pins. R
-data enters in the fabric's bit order, which interleaves the four 128-bit lanes
-pin by pin. The skid buffer and entry select therefore gather each lane across
-the whole R span, and this area has the densest switching and the most clock
-buffers in the block.
+The data SRAMs stand 84 um tall in a 111 um core. The south edge holds 822 pins
+and the north edge 119, listed in Loure-PTW integration notes, section Pins.
+South pins are spread evenly along the edge, so the R group takes its east 64%
+and the other four groups the west 36%. R data enters in the fabric's bit
+order, which interleaves the four 128-bit lanes pin by pin. The skid buffer and
+entry select therefore gather each lane across the whole R span, and this area
+has the densest switching and the most clock buffers in the block.
 
 Port budgets
 ============
@@ -541,11 +541,12 @@ Bumps
 -----
 
 The bumps lie on a 50 um grid over the block, alternating VDD and VSS in both
-directions, and feed M9. The grid is centred on the die: columns at x = 16.75,
-66.75, 116.75, 166.75, 216.75 and 266.75 um, rows at y = 31.7 and 81.7 um. The
-bump at the south-west corner of the grid is VDD, which gives six bumps of each
-net. The drop analysis is fed at the M9 straps of each bump's net under its
-pad, taken as 16 um square.
+directions, and feed M9. The grid is centred on the die with a VDD bump at its
+south-west corner, which gives two rows of six and six bumps of each net on the
+estimated outline. Loure-PTW integration notes, section Power and bumps, lists
+the positions, which move with the outline if RTL freeze changes it. The drop
+analysis is fed at the M9 straps of each bump's net under its pad, taken as 16
+um square.
 
 IR budget
 ---------
