@@ -255,7 +255,7 @@ Hand-off views
    * - Liberty
      - ``ptw_ss.lib``, ``ptw_tt.lib``, ``ptw_ff.lib``
      - timing model at each corner, written from the routed block with
-       extracted parasitics, one corner per session, with no driving cell on
+       extracted parasitics, one corner at a time, with no driving cell on
        the inputs
    * - netlist
      - ``ptw.v``
