@@ -151,7 +151,7 @@ module ptw_regs #(
     if (reset) begin
       acknowledge <= 1'b0;
       after_reset <= 1'b1;
-      ctrl_enable <= 1'b0;
+      ctrl_enable <= 1'b1;
       ctrl_arcache <= 4'b0011;
       ctrl_arprot <= 3'b000;
     end else if (!request_seen) begin
