@@ -1,0 +1,2062 @@
+`timescale 1ns/1ps
+
+module ptw_tb;
+
+  import ptw_tb_pkg::*;
+  import ptw_ref_model_pkg::*;
+
+  // clocks and resets
+  real period_ns = 1.176;
+  real pclk_period_ns = 10.0;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(pclk_period_ns / 4.0);
+    forever #(pclk_period_ns / 2.0) pclk = ~pclk;
+  end
+
+  // ports
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [15:0] scan_in = 16'd0;
+  wire [15:0] scan_out;
+  logic miss_valid = 1'b0;
+  wire miss_ready;
+  logic [63:0] miss_data = 64'd0;
+  wire rsp_valid;
+  logic rsp_ready = 1'b0;
+  wire [95:0] rsp_data;
+  logic snp_valid = 1'b0;
+  wire snp_ready;
+  logic [47:0] snp_data = 48'd0;
+  wire snp_ack_valid;
+  wire [7:0] snp_ack_id;
+  wire m_axi_arvalid;
+  logic m_axi_arready = 1'b0;
+  wire [43:0] m_axi_araddr;
+  wire [7:0] m_axi_arid;
+  wire [7:0] m_axi_arlen;
+  wire [2:0] m_axi_arsize;
+  wire [1:0] m_axi_arburst;
+  wire [3:0] m_axi_arcache;
+  wire [2:0] m_axi_arprot;
+  logic m_axi_rvalid = 1'b0;
+  wire m_axi_rready;
+  logic [511:0] m_axi_rdata = 512'd0;
+  logic [7:0] m_axi_rid = 8'd0;
+  logic [1:0] m_axi_rresp = 2'd0;
+  logic m_axi_rlast = 1'b0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = 12'd0;
+  logic [31:0] apb_pwdata = 32'd0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+
+  ptw dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .miss_valid(miss_valid),
+    .miss_ready(miss_ready),
+    .miss_data(miss_data),
+    .rsp_valid(rsp_valid),
+    .rsp_ready(rsp_ready),
+    .rsp_data(rsp_data),
+    .snp_valid(snp_valid),
+    .snp_ready(snp_ready),
+    .snp_data(snp_data),
+    .snp_ack_valid(snp_ack_valid),
+    .snp_ack_id(snp_ack_id),
+    .m_axi_arvalid(m_axi_arvalid),
+    .m_axi_arready(m_axi_arready),
+    .m_axi_araddr(m_axi_araddr),
+    .m_axi_arid(m_axi_arid),
+    .m_axi_arlen(m_axi_arlen),
+    .m_axi_arsize(m_axi_arsize),
+    .m_axi_arburst(m_axi_arburst),
+    .m_axi_arcache(m_axi_arcache),
+    .m_axi_arprot(m_axi_arprot),
+    .m_axi_rvalid(m_axi_rvalid),
+    .m_axi_rready(m_axi_rready),
+    .m_axi_rdata(m_axi_rdata),
+    .m_axi_rid(m_axi_rid),
+    .m_axi_rresp(m_axi_rresp),
+    .m_axi_rlast(m_axi_rlast),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr)
+  );
+
+  ptw_ref_model model;
+  string test_name = "basic";
+  int errors = 0;
+  int walkers = 32;
+  bit ctrl_enable_at_reset;
+
+  // sample count: every posedge sampler sees the number of earlier edges
+  longint cycle = 0;
+
+  // traffic settings
+  int miss_idle_pct = 0;
+  bit miss_hold = 1'b0;
+  int rsp_ready_pct = 100;
+  bit rsp_hold = 1'b0;
+  int snoop_idle_pct = 0;
+  int arready_pct = 100;
+  int latency_min = 6;
+  int latency_max = 24;
+  bit fabric_in_order = 1'b0;
+
+  // reset state seen by the checkers
+  bit checks_on = 1'b0;
+  bit core_in_reset = 1'b1;
+  longint reset_assert_cycle = -1;
+  longint reset_release_cycle = -1;
+  bit [3:0] expected_arcache = 4'b0011;
+  bit [2:0] expected_arprot = 3'b000;
+
+  // counters
+  longint misses_pushed = 0;
+  longint misses_accepted = 0;
+  longint replies = 0;
+  longint snoops_accepted = 0;
+  longint snoops_acked = 0;
+  longint reads_issued = 0;
+  longint beats_returned = 0;
+  longint last_reply_cycle = 0;
+  longint last_miss_accept_cycle = 0;
+  longint last_snoop_handshake_cycle = 0;
+  bit in_window = 1'b0;
+  longint window_misses = 0;
+  longint window_replies = 0;
+  longint window_lines = 0;
+  longint window_beats = 0;
+  bit group_counted[int];
+  longint outcomes_total[bit [3:0]];
+
+  // miss driver
+  typedef struct {
+    bit [3:0] context_id;
+    bit [35:0] vpn;
+    bit [3:0] access;
+    int group;
+  } miss_request_t;
+
+  miss_request_t miss_queue[$];
+  bit [19:0] next_tag = 20'h00100;
+  int presented_group = -1;
+
+  // snoop driver and ack checker
+  typedef struct {
+    line_addr_t address;
+    bit store;
+    int version;
+  } snoop_request_t;
+
+  typedef struct {
+    bit [7:0] id;
+    longint handshake;
+    line_addr_t address;
+    bit store;
+    int version;
+    bit late;
+  } snoop_wait_t;
+
+  snoop_request_t snoop_queue[$];
+  snoop_wait_t ack_queue[$];
+  snoop_request_t snoop_presented;
+  bit [7:0] next_snoop_id = 8'h00;
+
+  // fabric: single-beat reads answered after a latency, out of order across IDs, in order within one
+  typedef struct {
+    bit [7:0] id;
+    line_addr_t address;
+    longint due;
+    line_t data;
+    int kind;
+  } read_t;
+
+  read_t reads[$];
+  longint release_at[line_addr_t];
+  int reads_of_line[line_addr_t];
+  bit [7:0] ar_generation = 8'd0;
+  bit ar_seen_since_reset = 1'b0;
+  bit [1:0] ar_generation_before_reset;
+  bit ar_waiting = 1'b0;
+  longint ar_presented = 0;
+  logic [66:0] ar_last;
+
+  // reply checker
+  bit rsp_waiting = 1'b0;
+  logic [95:0] rsp_last;
+  longint rsp_presented = 0;
+
+  // APB master
+  longint apb_started;
+  longint apb_finished;
+  bit apb_abandoned;
+
+  // table building: content that a walk may have seen changes only by a store with its snoop
+  bit page_taken[bit [31:0]];
+  bit page_linked[bit [31:0]];
+  bit traffic_started = 1'b0;
+
+  typedef struct {
+    bit [3:0] context_id;
+    bit [35:0] vpn;
+    bit [3:0] permissions;
+  } target_t;
+
+  target_t pool[$];
+  bit [31:0] pool_root[16];
+  bit ar_seen_before_reset = 1'b0;
+  longint watchdog_cycles = 400000;
+
+  class bench;
+
+    function automatic void fail(string text);
+      errors++;
+      if (errors <= 60)
+        $display("ERROR %s cycle %0d: %s", test_name, cycle, text);
+      else if (errors == 61)
+        $display("ERROR %s: further errors not printed", test_name);
+    endfunction
+
+    function automatic void note(string text);
+      $display("note %s cycle %0d: %s", test_name, cycle, text);
+    endfunction
+
+    task automatic tick(int count = 1);
+      repeat (count) @(negedge clk);
+    endtask
+
+    function automatic bit line_held(line_addr_t address);
+      return release_at.exists(address) && cycle < release_at[address];
+    endfunction
+
+    function automatic void check_reply(logic [95:0] data, longint presented);
+      bit [19:0] tag;
+      result_t seen;
+      miss_t miss;
+      outcome_t found[$];
+      bit matched;
+      string expected;
+
+      if ($isunknown(data)) begin
+        fail($sformatf("rsp_data has unknown bits: %h", data));
+        return;
+      end
+      tag = data[95:76];
+      seen.status = data[75:72];
+      seen.permissions = data[71:68];
+      seen.ppn = data[67:36];
+
+      if (model.outstanding.exists(tag)) begin
+        miss = model.outstanding[tag];
+        model.outstanding.delete(tag);
+      end else if (model.dropped.exists(tag)) begin
+        miss = model.dropped[tag];
+        model.dropped.delete(tag);
+        if (presented >= model.drop_cycle)
+          fail($sformatf("reply tag %05h for a miss dropped by the core reset at %0d, presented at %0d",
+                         tag, model.drop_cycle, presented));
+      end else begin
+        fail($sformatf("reply with tag %05h that no miss in flight carries (data %h)", tag, data));
+        return;
+      end
+
+      replies++;
+      last_reply_cycle = cycle;
+      if (in_window)
+        window_replies++;
+      if (data[35:0] != miss.vpn)
+        fail($sformatf("reply tag %05h vpn %09h, miss had vpn %09h", tag, data[35:0], miss.vpn));
+
+      model.outcomes(miss.context_id, miss.vpn, miss.access, presented, 1'b0, found);
+      matched = 1'b0;
+      expected = "";
+      foreach (found[i]) begin
+        if (found[i].result == seen && !matched) begin
+          matched = 1'b1;
+          if (miss.group >= 0 && !group_counted.exists(miss.group)) begin
+            group_counted[miss.group] = 1'b1;
+            if (in_window)
+              window_lines += longint'(found[i].lines);
+          end
+        end
+        expected = {expected, (i > 0) ? " or " : "", result_text(found[i].result)};
+      end
+      if (!matched)
+        fail($sformatf("reply tag %05h ctx %0d vpn %09h access %04b accepted %0d presented %0d: expected %s, seen %s",
+                       tag, miss.context_id, miss.vpn, miss.access, miss.accepted, presented, expected,
+                       result_text(seen)));
+      if (outcomes_total.exists(seen.status))
+        outcomes_total[seen.status]++;
+      else
+        outcomes_total[seen.status] = 1;
+    endfunction
+
+    task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                              output bit [31:0] rdata, output bit slverr);
+      int waited;
+      apb_abandoned = 1'b0;
+      @(negedge pclk);
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = write;
+      apb_paddr = address;
+      apb_pwdata = wdata;
+      apb_started = cycle;
+      @(negedge pclk);
+      apb_penable = 1'b1;
+      waited = 0;
+      do begin
+        @(posedge pclk);
+        waited++;
+      end while (apb_pready !== 1'b1 && presetn === 1'b1 && waited < 2000);
+      rdata = apb_prdata;
+      slverr = apb_pslverr === 1'b1;
+      if (presetn !== 1'b1)
+        apb_abandoned = 1'b1;
+      else if (waited >= 2000)
+        fail($sformatf("APB access to %03h never completed", address));
+      apb_finished = cycle;
+      @(negedge pclk);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+    endtask
+
+    task automatic apb_write(bit [11:0] address, bit [31:0] data);
+      bit [31:0] rdata;
+      bit slverr;
+      apb_access(1'b1, address, data, rdata, slverr);
+      if (slverr)
+        fail($sformatf("APB write %03h got pslverr", address));
+    endtask
+
+    task automatic apb_read(bit [11:0] address, output bit [31:0] data);
+      bit slverr;
+      apb_access(1'b0, address, 32'd0, data, slverr);
+      if (slverr)
+        fail($sformatf("APB read %03h got pslverr", address));
+      if ($isunknown(data))
+        fail($sformatf("APB read %03h returned unknown bits", address));
+    endtask
+
+    task automatic apb_expect(bit [11:0] address, bit [31:0] expected, bit [31:0] mask, string what);
+      bit [31:0] data;
+      apb_read(address, data);
+      if ((data & mask) != (expected & mask))
+        fail($sformatf("%s: read %03h = %08h, expected %08h under mask %08h", what, address, data, expected, mask));
+    endtask
+
+    task automatic set_root(bit [3:0] context_id, bit [31:0] page);
+      int version;
+      version = model.root_write(context_id, page, cycle);
+      apb_write(REG_ROOT + 12'(4 * context_id), page);
+      model.root_written(context_id, version, cycle);
+    endtask
+
+    task automatic set_ctrl(bit enable, bit [3:0] arcache, bit [2:0] arprot);
+      apb_write(REG_CTRL, {21'd0, arprot, arcache, 3'd0, enable});
+      expected_arcache = arcache;
+      expected_arprot = arprot;
+    endtask
+
+    function automatic bit [31:0] new_page(int align = 1);
+      bit [63:0] value;
+      bit [31:0] page;
+      do begin
+        value = rng64();
+        page = value[31:0] & ~32'(align - 1);
+      end while (page_taken.exists(page) || page == 32'd0);
+      page_taken[page] = 1'b1;
+      return page;
+    endfunction
+
+    function automatic void store(line_addr_t address, line_t data);
+      snoop_request_t request;
+      request.address = address;
+      request.store = 1'b1;
+      request.version = model.store_line(address, data, cycle);
+      snoop_queue.push_back(request);
+    endfunction
+
+    function automatic void snoop_only(line_addr_t address);
+      snoop_request_t request;
+      request.address = address;
+      request.store = 1'b0;
+      request.version = 0;
+      snoop_queue.push_back(request);
+    endfunction
+
+    function automatic line_addr_t random_data_line();
+      bit [63:0] value;
+      line_addr_t address;
+      do begin
+        value = rng64();
+        address = value[37:0];
+      end while (model.line_known(address));
+      return address;
+    endfunction
+
+    function automatic void put_line(line_addr_t address, line_t data);
+      if (traffic_started && page_linked.exists(address[37:6]))
+        store(address, data);
+      else
+        model.init_line(address, data);
+    endfunction
+
+    function automatic line_t line_or_blank(line_addr_t address);
+      if (model.line_known(address))
+        return model.line_now(address);
+      return blank_line();
+    endfunction
+
+    function automatic void put_entry(line_addr_t address, bit [2:0] k, bit [63:0] entry);
+      put_line(address, with_entry(line_or_blank(address), k, entry));
+    endfunction
+
+    // builds the path of vpn under a level-0 table page; new tables are aligned to align pages
+    function automatic void map_from(bit [31:0] root_page, bit [35:0] vpn, bit [31:0] ppn, bit [3:0] permissions,
+                                     int align = 1);
+      bit [31:0] page;
+      bit [31:0] fresh[$];
+      bit [8:0] index;
+      line_addr_t address;
+      bit [63:0] entry;
+      page = root_page;
+      for (int level = 0; level < 3; level++) begin
+        index = level_index(vpn, level);
+        address = line_address(page, index);
+        entry = entry_of(line_or_blank(address), index[2:0]);
+        if (!model.line_known(address) || !entry[0]) begin
+          entry = make_entry(1'b1, 4'(rng64()), new_page(align));
+          put_entry(address, index[2:0], entry);
+          fresh.push_back(entry[43:12]);
+        end
+        page = entry[43:12];
+      end
+      index = level_index(vpn, 3);
+      put_entry(line_address(page, index), index[2:0], make_entry(1'b1, permissions, ppn));
+      foreach (fresh[i])
+        page_linked[fresh[i]] = 1'b1;
+    endfunction
+
+    function automatic void map(bit [3:0] context_id, bit [35:0] vpn, bit [31:0] ppn, bit [3:0] permissions,
+                                int align = 1);
+      map_from(model.root_now(context_id), vpn, ppn, permissions, align);
+    endfunction
+
+    // a fresh table for level top_level whose chain maps vpn to ppn; no walk can reach it yet
+    function automatic bit [31:0] build_subtree(bit [35:0] vpn, int top_level, bit [31:0] ppn, bit [3:0] permissions);
+      bit [31:0] page;
+      bit [31:0] child;
+      bit [8:0] index;
+      line_addr_t address;
+      page = new_page();
+      index = level_index(vpn, 3);
+      address = line_address(page, index);
+      model.init_line(address, with_entry(blank_line(), index[2:0], make_entry(1'b1, permissions, ppn)));
+      for (int level = 2; level >= top_level; level--) begin
+        child = page;
+        page = new_page();
+        index = level_index(vpn, level);
+        address = line_address(page, index);
+        model.init_line(address, with_entry(blank_line(), index[2:0], make_entry(1'b1, 4'(rng64()), child)));
+      end
+      return page;
+    endfunction
+
+    function automatic void link_subtree(bit [31:0] top_page, bit [35:0] vpn, int top_level);
+      bit [31:0] page;
+      bit [8:0] index;
+      bit [63:0] entry;
+      page = top_page;
+      for (int level = top_level; level < 4; level++) begin
+        page_linked[page] = 1'b1;
+        if (level == 3)
+          break;
+        index = level_index(vpn, level);
+        entry = entry_of(model.line_now(line_address(page, index)), index[2:0]);
+        page = entry[43:12];
+      end
+    endfunction
+
+    // a vpn whose line keys equal base's down to level and differ below it (level -1: shares nothing)
+    function automatic bit [35:0] vpn_near(bit [35:0] base, int level);
+      bit [35:0] mask;
+      bit [35:0] result;
+      bit [63:0] value;
+      int keep;
+      keep = (level < 0) ? 0 : 6 + 9 * level;
+      mask = (keep == 0) ? 36'd0 : ~36'd0 << (36 - keep);
+      do begin
+        value = rng64();
+        result = (base & mask) | (value[35:0] & ~mask);
+      end while (level < 3 && line_key(4'd0, result, level + 1) == line_key(4'd0, base, level + 1));
+      return result;
+    endfunction
+
+    function automatic bit [3:0] access_for(bit [3:0] permissions);
+      bit [63:0] value;
+      value = rng64();
+      return chance(75) ? (permissions & value[3:0]) : value[3:0];
+    endfunction
+
+    function automatic target_t make_target(bit [3:0] context_id, bit [35:0] vpn, int align = 1);
+      target_t target;
+      bit [63:0] value;
+      value = rng64();
+      target.context_id = context_id;
+      target.vpn = vpn;
+      target.permissions = value[35:32] | 4'b0001;
+      map(context_id, vpn, value[31:0], target.permissions, align);
+      return target;
+    endfunction
+
+    function automatic void build_pool(int count, int first_context, int last_context);
+      target_t base;
+      bit [63:0] value;
+      for (int i = 0; i < count; i++) begin
+        if (pool.size() == 0 || chance(15)) begin
+          value = rng64();
+          pool.push_back(make_target(4'(rng_range(first_context, last_context)), value[35:0]));
+        end else begin
+          base = pool[rng_below(pool.size())];
+          pool.push_back(make_target(base.context_id, vpn_near(base.vpn, rng_range(0, 3))));
+        end
+      end
+    endfunction
+
+    task automatic setup_roots(int first_context = 0, int last_context = 14);
+      bit [31:0] page;
+      for (int c = first_context; c <= last_context; c++) begin
+        page = new_page();
+        set_root(4'(c), page);
+        page_linked[page] = 1'b1;
+      end
+      page_linked[32'd0] = 1'b1;
+    endtask
+
+    // sequencing
+    task automatic push_miss(bit [3:0] context_id, bit [35:0] vpn, bit [3:0] access, int group = -1);
+      miss_request_t request;
+      request.context_id = context_id;
+      request.vpn = vpn;
+      request.access = access;
+      request.group = group;
+      miss_queue.push_back(request);
+      misses_pushed++;
+      traffic_started = 1'b1;
+    endtask
+
+    task automatic push_target(target_t target);
+      push_miss(target.context_id, target.vpn, access_for(target.permissions));
+    endtask
+
+    task automatic wait_taken(int limit = 20000);
+      int waited;
+      waited = 0;
+      while (misses_accepted < misses_pushed && waited < limit) begin
+        tick();
+        waited++;
+      end
+      if (waited >= limit)
+        fail($sformatf("%0d misses not accepted after %0d cycles", misses_pushed - misses_accepted, limit));
+    endtask
+
+    task automatic wait_reads(int count, int limit = 5000);
+      longint target;
+      int waited;
+      target = reads_issued + count;
+      waited = 0;
+      while (reads_issued < target && waited < limit) begin
+        tick();
+        waited++;
+      end
+    endtask
+
+    task automatic wait_read_of(line_addr_t address, int earlier, int limit = 5000);
+      int waited;
+      waited = 0;
+      while ((!reads_of_line.exists(address) || reads_of_line[address] <= earlier) && waited < limit) begin
+        tick();
+        waited++;
+      end
+      if (waited >= limit)
+        fail($sformatf("no read of line %010h within %0d cycles", address, limit));
+    endtask
+
+    function automatic int reads_of(line_addr_t address);
+      return reads_of_line.exists(address) ? reads_of_line[address] : 0;
+    endfunction
+
+    task automatic wait_snoops(int limit = 5000);
+      int waited;
+      waited = 0;
+      while ((snoop_queue.size() > 0 || snp_valid || ack_queue.size() > 0) && waited < limit) begin
+        tick();
+        waited++;
+      end
+      if (waited >= limit)
+        fail("snoops not all acked");
+    endtask
+
+    function automatic bit quiet();
+      return misses_accepted == misses_pushed && model.outstanding.size() == 0 && !miss_valid &&
+             snoop_queue.size() == 0 && !snp_valid && ack_queue.size() == 0 &&
+             reads.size() == 0 && !m_axi_rvalid && rsp_valid !== 1'b1 && m_axi_arvalid !== 1'b1;
+    endfunction
+
+    task automatic dump_state();
+      int shown;
+      miss_t miss;
+      $display("state: %0d misses queued, %0d outstanding, %0d reads at the fabric, %0d snoops waiting for ack",
+               miss_queue.size(), model.outstanding.size(), reads.size(), ack_queue.size());
+      shown = 0;
+      foreach (model.outstanding[tag])
+        if (shown < 8) begin
+          miss = model.outstanding[tag];
+          $display("  outstanding tag %05h ctx %0d vpn %09h accepted %0d", tag, miss.context_id, miss.vpn, miss.accepted);
+          shown++;
+        end
+      foreach (reads[i])
+        if (i < 8)
+          $display("  read id %02h line %010h due %0d held %0d", reads[i].id, reads[i].address, reads[i].due,
+                   line_held(reads[i].address));
+    endtask
+
+    task automatic wait_quiet(int limit = 30000, int settle = 20);
+      int waited;
+      waited = 0;
+      while (!quiet() && waited < limit) begin
+        tick();
+        waited++;
+      end
+      if (waited >= limit) begin
+        fail($sformatf("traffic did not drain in %0d cycles", limit));
+        dump_state();
+      end
+      tick(settle);
+    endtask
+
+    function automatic void hold_line(line_addr_t address);
+      release_at[address] = NEVER;
+    endfunction
+
+    function automatic void release_line(line_addr_t address, longint at);
+      release_at[address] = at;
+    endfunction
+
+    function automatic void set_knobs(int miss_idle, int rsp_pct, int ar_pct, int low, int high);
+      miss_idle_pct = miss_idle;
+      rsp_ready_pct = rsp_pct;
+      arready_pct = ar_pct;
+      latency_min = low;
+      latency_max = high;
+    endfunction
+
+    // every line of the targets fits its cache set (4 ways) and its filter set (2 ways)
+    function automatic bit paths_fit(target_t targets[$]);
+      int cache_sets[bit [5:0]];
+      int filter_sets[bit [7:0]];
+      bit seen[line_addr_t];
+      line_addr_t lines[$];
+      foreach (targets[i]) begin
+        void'(model.path_lines(targets[i].context_id, targets[i].vpn, lines));
+        foreach (lines[k])
+          if (!seen.exists(lines[k])) begin
+            seen[lines[k]] = 1'b1;
+            cache_sets[lines[k][5:0]] = cache_sets.exists(lines[k][5:0]) ? cache_sets[lines[k][5:0]] + 1 : 1;
+            filter_sets[lines[k][7:0]] = filter_sets.exists(lines[k][7:0]) ? filter_sets[lines[k][7:0]] + 1 : 1;
+          end
+      end
+      foreach (cache_sets[s])
+        if (cache_sets[s] > 4)
+          return 1'b0;
+      foreach (filter_sets[s])
+        if (filter_sets[s] > 2)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // walks each target alone, then again after the installs: the second pass must find every line cached
+    task automatic check_cached(target_t targets[$], string what);
+      longint earlier;
+      foreach (targets[i]) begin
+        push_target(targets[i]);
+        wait_quiet(5000, 30);
+      end
+      earlier = reads_issued;
+      foreach (targets[i])
+        push_target(targets[i]);
+      wait_quiet(5000, 10);
+      if (reads_issued != earlier)
+        fail($sformatf("%s: %0d table lines fetched again by walks whose lines were all cached", what,
+                       reads_issued - earlier));
+    endtask
+
+    task automatic random_traffic(int count, int snoop_pct, int store_pct, int merge_pct = 20);
+      target_t target;
+      line_addr_t lines[$];
+      line_addr_t address;
+      bit [35:0] vpn;
+      int level;
+      for (int i = 0; i < count; i++) begin
+        while (miss_queue.size() > 3)
+          tick();
+        target = pool[rng_below(pool.size())];
+        vpn = chance(merge_pct) ? vpn_near(target.vpn, 3) : target.vpn;
+        push_miss(target.context_id, vpn, access_for(target.permissions));
+        if (chance(snoop_pct))
+          snoop_only(random_data_line());
+        if (chance(store_pct)) begin
+          target = pool[rng_below(pool.size())];
+          level = model.path_lines(target.context_id, target.vpn, lines) - 1;
+          level = rng_range(0, level);
+          address = lines[level];
+          if (level == 3)
+            store(address, with_entry(model.line_now(address), target.vpn[2:0],
+                                      make_entry(1'b1, 4'(rng64()) | 4'b0001, 32'(rng64()))));
+          else
+            store(address, model.line_now(address));
+        end
+        tick();
+      end
+    endtask
+
+    // power-on
+    task automatic power_on();
+      bit [31:0] data;
+      #1;
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      core_in_reset = 1'b1;
+      repeat (4) @(posedge pclk);
+      @(negedge pclk);
+      presetn = 1'b1;
+      @(negedge clk);
+      rst_n = 1'b1;
+      reset_release_cycle = cycle;
+      tick(6);
+      core_in_reset = 1'b0;
+      checks_on = 1'b1;
+
+      apb_read(REG_WALKERS, data);
+      walkers = int'(data[5:0]);
+      if (walkers < 24 || walkers > 48)
+        fail($sformatf("WALKERS reads %0d, outside 24..48", walkers));
+      apb_read(REG_CTRL, data);
+      ctrl_enable_at_reset = data[0];
+      if (data[7:4] != 4'b0011 || data[10:8] != 3'b000)
+        fail($sformatf("CTRL after reset %08h: ARCACHE %04b ARPROT %03b, expected 0011 and 000", data, data[7:4], data[10:8]));
+      apb_expect(REG_STATUS, 32'h1, 32'hf, "STATUS after reset");
+      apb_expect(REG_BIST_RESULT, 32'h0, 32'h1ff, "BIST_RESULT after reset");
+      if (!ctrl_enable_at_reset)
+        set_ctrl(1'b1, 4'b0011, 3'b000);
+    endtask
+
+    // core reset in mid-cycle; roots and control return to their reset values
+    task automatic core_reset_assert();
+      @(negedge clk);
+      #(period_ns * 0.1);
+      ar_seen_before_reset = reads_issued > 0;
+      ar_generation_before_reset = ar_generation[1:0];
+      ar_seen_since_reset = 1'b0;
+      rst_n = 1'b0;
+      core_in_reset = 1'b1;
+      reset_assert_cycle = cycle;
+      model.core_reset(cycle);
+      expected_arcache = 4'b0011;
+      expected_arprot = 3'b000;
+    endtask
+
+    task automatic core_reset_release();
+      @(negedge clk);
+      #(period_ns * 0.2);
+      rst_n = 1'b1;
+      reset_release_cycle = cycle;
+      fork
+        begin
+          tick(8);
+          core_in_reset = 1'b0;
+        end
+      join_none
+    endtask
+
+    task automatic core_reset(int low_cycles);
+      core_reset_assert();
+      tick(low_cycles);
+      core_reset_release();
+    endtask
+
+    // basic run
+    task automatic registers_test();
+      bit [31:0] data;
+      bit [31:0] values[16];
+      bit [31:0] saved[16];
+
+      apb_expect(REG_WALKERS, 32'(walkers), 32'hffff_ffff, "WALKERS");
+      foreach (values[c]) begin
+        apb_read(REG_ROOT + 12'(4 * c), saved[c]);
+        values[c] = 32'(rng64());
+        apb_write(REG_ROOT + 12'(4 * c), values[c]);
+      end
+      foreach (values[c])
+        apb_expect(REG_ROOT + 12'(4 * c), values[c], 32'hffff_ffff, $sformatf("ROOT[%0d]", c));
+      foreach (values[c])
+        apb_write(REG_ROOT + 12'(4 * c), saved[c]);
+
+      set_ctrl(1'b1, 4'b1010, 3'b101);
+      apb_expect(REG_CTRL, 32'h0000_05a1, 32'h0000_07f1, "CTRL fields");
+      set_ctrl(1'b1, 4'b0011, 3'b000);
+
+      // read-only and unmapped offsets
+      apb_write(REG_STATUS, 32'hffff_ffff);
+      apb_write(REG_WALKERS, 32'h0);
+      apb_write(REG_BIST_RESULT, 32'hffff_ffff);
+      apb_expect(REG_WALKERS, 32'(walkers), 32'h3f, "WALKERS after a write");
+      apb_expect(REG_BIST_RESULT, 32'h0, 32'h1ff, "BIST_RESULT after a write");
+      apb_expect(REG_STATUS, 32'h1, 32'hf, "STATUS after a write");
+      apb_write(12'h014, 32'hdead_beef);
+      apb_write(12'h0fc, 32'hdead_beef);
+      apb_write(12'h140, 32'hdead_beef);
+      apb_write(12'hffc, 32'hdead_beef);
+      apb_expect(12'h014, 32'h0, 32'hffff_ffff, "unmapped 014");
+      apb_expect(12'h0fc, 32'h0, 32'hffff_ffff, "unmapped 0fc");
+      apb_expect(12'h140, 32'h0, 32'hffff_ffff, "unmapped 140");
+      apb_expect(12'h800, 32'h0, 32'hffff_ffff, "unmapped 800");
+      apb_expect(12'hffc, 32'h0, 32'hffff_ffff, "unmapped ffc");
+      apb_expect(REG_ROOT + 12'd8, saved[2], 32'hffff_ffff, "ROOT[2] after unmapped writes");
+    endtask
+
+    task automatic merge_levels_test();
+      target_t leader;
+      target_t group[$];
+      line_addr_t lines[$];
+      set_knobs(0, 100, 100, 120, 160);
+      for (int round = 0; round < 6; round++) begin
+        group.delete();
+        leader = make_target(4'(rng_range(0, 14)), 36'(rng64()));
+        group.push_back(leader);
+        for (int level = 3; level >= -1; level--)
+          for (int k = 0; k < 2; k++)
+            group.push_back(make_target(leader.context_id, vpn_near(leader.vpn, level)));
+        // followers of followers
+        group.push_back(make_target(leader.context_id, vpn_near(group[5].vpn, 2)));
+        group.push_back(make_target(leader.context_id, vpn_near(group[7].vpn, 3)));
+        foreach (group[i])
+          push_target(group[i]);
+        // full merges onto the leader's leaf line with every entry index
+        for (int k = 0; k < 8; k++)
+          push_miss(leader.context_id, {leader.vpn[35:3], 3'(k)}, 4'(rng64()));
+        wait_quiet(10000, 10);
+      end
+    endtask
+
+    task automatic eviction_test();
+      target_t targets[$];
+      target_t path;
+      bit [35:0] base;
+      bit [31:0] l2_page;
+      line_addr_t lines[$];
+      int first_reads;
+      set_knobs(0, 100, 100, 8, 20);
+      // six leaf lines in one cache set, distinct filter sets where possible
+      base = {6'd9, 9'd20, 9'd40, 6'd33, 3'd0};
+      for (int k = 0; k < 6; k++)
+        targets.push_back(make_target(4'd1, {base[35:18], 9'(40 + 8 * k), 6'd33, 3'(k)}));
+      foreach (targets[i]) begin
+        push_target(targets[i]);
+        wait_quiet(5000, 30);
+      end
+      void'(model.path_lines(4'd1, targets[0].vpn, lines));
+      first_reads = reads_of(lines[3]);
+      push_target(targets[0]);
+      wait_quiet(5000, 30);
+      note($sformatf("evicted leaf line refetched %0d times", reads_of(lines[3]) - first_reads));
+      foreach (targets[i])
+        push_target(targets[i]);
+      wait_quiet(5000, 30);
+
+      // two fills to one cache set in adjacent cycles, then both must be found correct
+      for (int round = 0; round < 4; round++) begin
+        target_t pair[$];
+        int second_reads;
+        line_addr_t first[$];
+        line_addr_t second[$];
+        pair.push_back(make_target(4'd2, {base[35:18], 9'(8 + 16 * round), 6'(17 + round), 3'd1}));
+        pair.push_back(make_target(4'd2, {base[35:18], 9'(16 + 16 * round), 6'(17 + round), 3'd2}));
+        // upper levels cached first
+        push_miss(4'd2, {pair[0].vpn[35:9], 6'(50), 3'd0}, 4'd0);
+        push_miss(4'd2, {pair[1].vpn[35:9], 6'(50), 3'd0}, 4'd0);
+        wait_quiet(5000, 30);
+        void'(model.path_lines(4'd2, pair[0].vpn, first));
+        void'(model.path_lines(4'd2, pair[1].vpn, second));
+        hold_line(first[3]);
+        hold_line(second[3]);
+        first_reads = reads_of(first[3]);
+        second_reads = reads_of(second[3]);
+        push_target(pair[0]);
+        push_target(pair[1]);
+        wait_read_of(first[3], first_reads);
+        wait_read_of(second[3], second_reads);
+        tick(4);
+        release_line(first[3], cycle + 2);
+        release_line(second[3], cycle + 2 + round % 2);
+        wait_quiet(5000, 30);
+        if (paths_fit(pair))
+          check_cached(pair, "two fills to one set");
+        else begin
+          push_target(pair[0]);
+          push_target(pair[1]);
+          wait_quiet(5000, 10);
+        end
+      end
+    endtask
+
+    task automatic root_write_test();
+      target_t targets[$];
+      bit [31:0] new_root;
+      bit [3:0] context_id;
+      context_id = 4'd5;
+      for (int k = 0; k < 12; k++)
+        targets.push_back(make_target(context_id, 36'(rng64())));
+      // a second tree for the same pages with other translations
+      new_root = new_page();
+      foreach (targets[i])
+        map_from(new_root, targets[i].vpn, 32'(rng64()), targets[i].permissions);
+      page_linked[new_root] = 1'b1;
+
+      set_knobs(0, 100, 100, 60, 120);
+      foreach (targets[i])
+        push_target(targets[i]);
+      wait_taken();
+      tick(30);
+      set_root(context_id, new_root);
+      foreach (targets[i])
+        push_target(targets[i]);
+      wait_quiet(20000, 10);
+
+      // a root write with walks draining under back-pressure
+      rsp_hold = 1'b1;
+      set_knobs(0, 100, 100, 6, 12);
+      foreach (targets[i]) begin
+        push_target(targets[i]);
+        push_miss(context_id, vpn_near(targets[i].vpn, 3), 4'd0);
+      end
+      wait_taken();
+      tick(60);
+      new_root = new_page();
+      foreach (targets[i])
+        map_from(new_root, targets[i].vpn, 32'(rng64()), targets[i].permissions);
+      page_linked[new_root] = 1'b1;
+      set_root(context_id, new_root);
+      rsp_hold = 1'b0;
+      wait_quiet(20000, 10);
+    endtask
+
+    task automatic control_test();
+      target_t target;
+      bit [31:0] data;
+      line_addr_t lines[$];
+      longint accepted;
+
+      // AR attributes follow CTRL
+      wait_quiet();
+      set_ctrl(1'b1, 4'b1111, 3'b010);
+      for (int k = 0; k < 4; k++)
+        push_target(make_target(4'd3, 36'(rng64())));
+      wait_quiet();
+      set_ctrl(1'b1, 4'b0011, 3'b000);
+
+      // ENABLE low holds misses off
+      set_ctrl(1'b0, 4'b0011, 3'b000);
+      target = make_target(4'd3, 36'(rng64()));
+      accepted = misses_accepted;
+      push_target(target);
+      tick(200);
+      if (misses_accepted != accepted)
+        fail("miss accepted while CTRL.ENABLE=0");
+      set_ctrl(1'b1, 4'b0011, 3'b000);
+      wait_quiet();
+
+      // STATUS.IDLE with a read pending and with a reply pending
+      target = make_target(4'd3, 36'(rng64()));
+      void'(model.path_lines(4'd3, target.vpn, lines));
+      hold_line(lines[0]);
+      push_target(target);
+      wait_read_of(lines[0], reads_of(lines[0]));
+      apb_expect(REG_STATUS, 32'h0, 32'h1, "STATUS.IDLE with a read pending");
+      release_line(lines[0], cycle);
+      rsp_hold = 1'b1;
+      while (rsp_valid !== 1'b1)
+        tick();
+      apb_expect(REG_STATUS, 32'h0, 32'h1, "STATUS.IDLE with a reply pending");
+      rsp_hold = 1'b0;
+      wait_quiet();
+      apb_expect(REG_STATUS, 32'h1, 32'h1, "STATUS.IDLE when idle");
+
+      // BIST start is ignored while enabled
+      apb_write(REG_BIST_CTRL, 32'h1);
+      tick(50);
+      apb_expect(REG_STATUS, 32'h1, 32'hf, "STATUS after a BIST start while enabled");
+      push_target(target);
+      wait_quiet();
+    endtask
+
+    task automatic basic_test();
+      target_t targets[$];
+      registers_test();
+      setup_roots();
+
+      // single walks, cold then cached
+      set_knobs(0, 100, 100, 6, 20);
+      do begin
+        targets.delete();
+        for (int k = 0; k < 6; k++)
+          targets.push_back(make_target(4'(k), 36'(rng64())));
+      end while (!paths_fit(targets));
+      check_cached(targets, "single walks");
+
+      merge_levels_test();
+      eviction_test();
+      root_write_test();
+      control_test();
+
+      // mixed traffic with back-pressure everywhere
+      build_pool(160, 0, 14);
+      set_knobs(20, 70, 70, 4, 60);
+      random_traffic(1500, 10, 1);
+      wait_quiet();
+    endtask
+
+    // fault run
+    task automatic fault_test();
+      target_t leaders[$];
+      target_t target;
+      line_addr_t lines[$];
+      bit [8:0] index;
+      bit [63:0] entry;
+      int kinds[4];
+      kinds = '{RESP_SLVERR, RESP_DECERR, RESP_NOLAST, RESP_EXOKAY};
+      setup_roots();
+
+      // not present at each level
+      for (int level = 0; level < 4; level++)
+        for (int k = 0; k < 2; k++) begin
+          target = make_target(4'(k), {6'(10 + 4 * level + k), 30'(rng64())});
+          void'(model.path_lines(target.context_id, target.vpn, lines));
+          index = level_index(target.vpn, level);
+          entry = entry_of(model.line_now(lines[level]), index[2:0]);
+          entry[0] = 1'b0;
+          model.init_line(lines[level], with_entry(model.line_now(lines[level]), index[2:0], entry));
+          leaders.push_back(target);
+        end
+      // bus errors of every kind at each level, and EXOKAY which is no error
+      for (int level = 0; level < 4; level++)
+        foreach (kinds[k]) begin
+          target = make_target(4'(2 + k), {6'(40 + 4 * level + k), 30'(rng64())});
+          void'(model.path_lines(target.context_id, target.vpn, lines));
+          model.set_response(lines[level], kinds[k]);
+          leaders.push_back(target);
+        end
+
+      // each leader alone, then with followers waiting at every deeper level
+      set_knobs(0, 100, 100, 80, 120);
+      foreach (leaders[i]) begin
+        push_target(leaders[i]);
+        wait_quiet(5000, 5);
+      end
+      foreach (leaders[i]) begin
+        push_target(leaders[i]);
+        for (int level = 0; level < 4; level++) begin
+          target = make_target(leaders[i].context_id, vpn_near(leaders[i].vpn, level));
+          push_target(target);
+          push_miss(leaders[i].context_id, vpn_near(leaders[i].vpn, level), 4'd0);
+        end
+        wait_quiet(5000, 5);
+      end
+      // fault lines cached and shared between many walks at once
+      set_knobs(0, 100, 100, 20, 60);
+      foreach (leaders[i])
+        for (int level = 0; level < 4; level++)
+          push_miss(leaders[i].context_id, vpn_near(leaders[i].vpn, level), 4'(rng64()));
+      wait_quiet();
+
+      // mixed with good walks
+      pool = leaders;
+      build_pool(80, 0, 14);
+      foreach (leaders[i])
+        pool.push_back(leaders[i]);
+      set_knobs(10, 80, 80, 4, 50);
+      random_traffic(1200, 5, 0, 30);
+      wait_quiet();
+    endtask
+
+    // snoop run
+    // the store a test makes to a level's line: a new leaf, or a pointer to a fresh subtree
+    function automatic void store_changed(bit [3:0] context_id, bit [35:0] vpn, int level);
+      line_addr_t lines[$];
+      bit [8:0] index;
+      bit [31:0] page;
+      bit [63:0] value;
+      void'(model.path_lines(context_id, vpn, lines));
+      index = level_index(vpn, level);
+      value = rng64();
+      if (level == 3)
+        store(lines[3], with_entry(model.line_now(lines[3]), index[2:0], make_entry(1'b1, value[35:32] | 4'b0001, value[31:0])));
+      else begin
+        page = build_subtree(vpn, level + 1, value[31:0], value[35:32] | 4'b0001);
+        store(lines[level], with_entry(model.line_now(lines[level]), index[2:0], make_entry(1'b1, 4'(rng64()), page)));
+        link_subtree(page, vpn, level + 1);
+      end
+    endfunction
+
+    task automatic snoop_hit_test();
+      target_t target;
+      target = make_target(4'd6, 36'(rng64()));
+      set_knobs(0, 100, 100, 6, 20);
+      for (int level = 0; level < 4; level++) begin
+        push_target(target);
+        wait_quiet();
+        store_changed(target.context_id, target.vpn, level);
+        wait_snoops();
+        push_target(target);
+        wait_quiet();
+      end
+      // snoops that miss, among traffic
+      for (int k = 0; k < 60; k++) begin
+        snoop_only(random_data_line());
+        if (k % 4 == 0)
+          push_target(target);
+        tick();
+      end
+      wait_quiet();
+    endtask
+
+    // a store to a line that the walk finds in the cache, swept over the lookup stages
+    task automatic lookup_race_test();
+      target_t target;
+      longint accepted;
+      target = make_target(4'd7, 36'(rng64()));
+      set_knobs(0, 100, 100, 6, 12);
+      for (int level = 0; level < 4; level++)
+        for (int delay = 0; delay <= 14; delay++) begin
+          push_target(target);
+          wait_quiet(5000, 10);
+          accepted = misses_accepted;
+          push_target(target);
+          push_miss(target.context_id, vpn_near(target.vpn, 3), 4'd0);
+          while (misses_accepted == accepted)
+            tick();
+          tick(delay);
+          store_changed(target.context_id, target.vpn, level);
+          wait_quiet(5000, 2);
+          push_target(target);
+          wait_quiet(5000, 2);
+        end
+    endtask
+
+    // a store to the line being filled, from four cycles before the beat to six after it
+    task automatic fill_race_test();
+      target_t target;
+      line_addr_t lines[$];
+      longint beat;
+      target = make_target(4'd8, 36'(rng64()));
+      set_knobs(0, 100, 100, 6, 12);
+      for (int level = 0; level < 4; level++)
+        for (int offset = -4; offset <= 6; offset++) begin
+          push_target(target);
+          wait_quiet(5000, 10);
+          // uncache the line with a store, then fetch it again with the beat placed at a known cycle
+          void'(model.path_lines(target.context_id, target.vpn, lines));
+          store(lines[level], model.line_now(lines[level]));
+          wait_snoops();
+          hold_line(lines[level]);
+          push_target(target);
+          push_miss(target.context_id, vpn_near(target.vpn, 3), 4'd0);
+          wait_read_of(lines[level], reads_of(lines[level]));
+          beat = cycle + 8;
+          release_line(lines[level], beat);
+          while (cycle < beat + offset)
+            tick();
+          store_changed(target.context_id, target.vpn, level);
+          wait_quiet(5000, 2);
+          push_target(target);
+          wait_quiet(5000, 2);
+        end
+    endtask
+
+    // a fill into the victim way while walks hit the line that way still holds
+    task automatic victim_race_test();
+      target_t resident[$];
+      target_t incoming;
+      target_t all[$];
+      line_addr_t lines[$];
+      bit [35:0] base;
+      base = {6'd21, 9'd77, 9'd0, 9'd0};
+      for (int k = 0; k < 4; k++)
+        resident.push_back(make_target(4'd9, {base[35:18], 9'(64 + 8 * k), 6'd45, 3'(k)}));
+      incoming = make_target(4'd9, {base[35:18], 9'(64 + 8 * 4), 6'd45, 3'd5});
+      set_knobs(0, 100, 100, 6, 12);
+      for (int offset = -8; offset <= 3; offset++) begin
+        foreach (resident[i]) begin
+          push_target(resident[i]);
+          wait_quiet(5000, 10);
+        end
+        void'(model.path_lines(4'd9, incoming.vpn, lines));
+        store(lines[3], model.line_now(lines[3]));
+        wait_snoops();
+        push_miss(4'd9, {incoming.vpn[35:9], 9'd0}, 4'd0);
+        wait_quiet(5000, 10);
+        hold_line(lines[3]);
+        push_target(incoming);
+        wait_read_of(lines[3], reads_of(lines[3]));
+        release_line(lines[3], cycle + 12 - offset);
+        tick(8);
+        foreach (resident[i])
+          push_target(resident[i]);
+        wait_quiet(5000, 10);
+      end
+      all = resident;
+      all.push_back(incoming);
+      foreach (all[i])
+        push_target(all[i]);
+      wait_quiet();
+    endtask
+
+    // a line replaced in the cache keeps no filter entry that could harm its successor
+    task automatic replaced_line_test();
+      target_t old_line;
+      target_t newer[$];
+      line_addr_t lines[$];
+      bit [35:0] base;
+      base = {6'd30, 9'd5, 9'd200, 9'd0};
+      set_knobs(0, 100, 100, 6, 12);
+      old_line = make_target(4'd10, {base[35:18], 9'd200, 6'd12, 3'd0});
+      for (int k = 1; k <= 5; k++)
+        newer.push_back(make_target(4'd10, {base[35:18], 9'(200 + 8 * k), 6'd12, 3'(k)}));
+      push_target(old_line);
+      wait_quiet();
+      foreach (newer[i]) begin
+        push_target(newer[i]);
+        wait_quiet(5000, 20);
+      end
+      store_changed(old_line.context_id, old_line.vpn, 3);
+      wait_snoops();
+      foreach (newer[i])
+        push_target(newer[i]);
+      push_target(old_line);
+      wait_quiet();
+      // and once more with the old line cached again, stored while a newer one is being filled
+      void'(model.path_lines(newer[0].context_id, newer[0].vpn, lines));
+      store(lines[3], model.line_now(lines[3]));
+      wait_snoops();
+      hold_line(lines[3]);
+      push_target(newer[0]);
+      wait_read_of(lines[3], reads_of(lines[3]));
+      store_changed(old_line.context_id, old_line.vpn, 3);
+      release_line(lines[3], cycle + 1);
+      wait_quiet();
+      push_target(old_line);
+      push_target(newer[0]);
+      wait_quiet();
+    endtask
+
+    // 300 misses merged on one walk, a store to its leaf line in mid-drain with rsp_ready low
+    task automatic long_merge_test(bit ready_low);
+      target_t target;
+      line_addr_t lines[$];
+      longint replies_before;
+      target = make_target(4'd11, 36'(rng64()));
+      set_knobs(0, 100, 100, 6, 12);
+      push_miss(target.context_id, {target.vpn[35:3], 3'd7}, 4'd0);
+      wait_quiet();
+      void'(model.path_lines(target.context_id, target.vpn, lines));
+      hold_line(lines[3]);
+      store(lines[3], model.line_now(lines[3]));
+      for (int k = 0; k < 8; k++)
+        store(lines[3], with_entry(model.line_now(lines[3]), 3'(k), make_entry(1'b1, 4'(rng64()) | 4'b0001, 32'(rng64()))));
+      wait_snoops();
+      rsp_hold = 1'b1;
+      replies_before = replies;
+      for (int k = 0; k < 300; k++)
+        push_miss(target.context_id, {target.vpn[35:3], 3'(rng64())}, 4'(rng64()));
+      wait_taken();
+      release_line(lines[3], cycle);
+      while (rsp_valid !== 1'b1)
+        tick();
+      tick(5);
+      rsp_hold = 1'b0;
+      while (replies < replies_before + 120)
+        tick();
+      rsp_hold = ready_low;
+      for (int k = 0; k < 8; k++)
+        store(lines[3], with_entry(model.line_now(lines[3]), 3'(k), make_entry(1'b1, 4'(rng64()) | 4'b0001, 32'(rng64()))));
+      wait_snoops();
+      tick(20);
+      rsp_hold = 1'b0;
+      wait_quiet();
+      if (replies != replies_before + 300)
+        fail($sformatf("long merge list gave %0d replies, expected 300", replies - replies_before));
+    endtask
+
+    task automatic snoop_test();
+      setup_roots();
+      snoop_hit_test();
+      lookup_race_test();
+      fill_race_test();
+      victim_race_test();
+      replaced_line_test();
+      long_merge_test(1'b1);
+      long_merge_test(1'b0);
+    endtask
+
+    // abort run
+    task automatic abort_test();
+      target_t set_targets[$];
+      target_t vpn_zero[$];
+      target_t cached[$];
+      line_addr_t lines[$];
+      line_addr_t leaves[$];
+      int leaf_reads[8];
+      bit [35:0] base;
+      bit [31:0] root;
+      setup_roots();
+
+      // eight walks with leaf lines in one cache set, aborted again and again with their reads out
+      base = {6'd3, 9'd99, 9'd0, 9'd0};
+      for (int k = 0; k < 8; k++)
+        set_targets.push_back(make_target(4'd4, {base[35:18], 9'(128 + k), 6'd21, 3'(k)}));
+      set_knobs(0, 100, 100, 6, 16);
+      foreach (set_targets[i])
+        push_target(set_targets[i]);
+      wait_quiet();
+      foreach (set_targets[i]) begin
+        void'(model.path_lines(4'd4, set_targets[i].vpn, lines));
+        leaves.push_back(lines[3]);
+      end
+      for (int round = 0; round < 24; round++) begin
+        foreach (leaves[i])
+          hold_line(leaves[i]);
+        foreach (leaves[i])
+          leaf_reads[i] = reads_of(leaves[i]);
+        foreach (set_targets[i])
+          push_target(set_targets[i]);
+        foreach (leaves[i])
+          wait_read_of(leaves[i], leaf_reads[i]);
+        tick(round % 5);
+        if (round % 3 == 2)
+          store_changed(4'd4, set_targets[round % 8].vpn, 3);
+        else
+          store(lines[2], model.line_now(lines[2]));
+        wait_snoops();
+        tick(round % 7);
+        foreach (leaves[i])
+          release_line(leaves[i], cycle + (i % 4));
+        wait_quiet(8000, 4);
+      end
+
+      // a full workload afterwards
+      build_pool(200, 0, 14);
+      foreach (set_targets[i])
+        pool.push_back(set_targets[i]);
+      set_knobs(0, 100, 100, 10, 40);
+      random_traffic(2000, 5, 1);
+      wait_quiet();
+
+      // the set still caches: no way was left reserved by a discarded beat
+      for (int k = 0; k < 4; k++)
+        cached.push_back(set_targets[2 * k]);
+      if (paths_fit(cached))
+        check_cached(cached, "cache set after repeated aborts");
+
+      // VA 0 and the first 16 MB, every table in a 16 KB-aligned frame
+      root = new_page(4);
+      set_root(4'd14, root);
+      page_linked[root] = 1'b1;
+      vpn_zero.push_back(make_target(4'd14, 36'd0, 4));
+      for (int k = 1; k < 40; k++)
+        vpn_zero.push_back(make_target(4'd14, {24'd0, 3'(k % 8), 9'(k % 3 == 0 ? rng64() : 64'(k % 8))}, 4));
+      set_knobs(0, 100, 100, 10, 30);
+      for (int round = 0; round < 3; round++) begin
+        push_target(vpn_zero[0]);
+        wait_quiet();
+        foreach (vpn_zero[i])
+          push_target(vpn_zero[rng_below(vpn_zero.size())]);
+        wait_quiet();
+      end
+    endtask
+
+    // reset run
+    task automatic first_cycle_after_core_reset();
+      longint accepted;
+      longint acked;
+      longint released;
+      bit [31:0] data;
+      bit slverr;
+      accepted = misses_accepted;
+      acked = snoops_accepted;
+      released = reset_release_cycle;
+      fork
+        begin
+          apb_access(1'b0, REG_CTRL, 32'd0, data, slverr);
+          if (slverr)
+            fail("APB access in the first pclk cycle after the core reset ended with pslverr");
+          else if (data[0] == 1'b0)
+            note("CTRL.ENABLE is 0 after the core reset");
+        end
+        begin
+          tick(6);
+          if (misses_accepted == accepted)
+            fail($sformatf("miss presented through the core reset not accepted within 6 cycles of its end (%0d)", released));
+          if (snoops_accepted == acked)
+            fail($sformatf("snoop presented through the core reset not accepted within 6 cycles of its end (%0d)", released));
+        end
+      join
+    endtask
+
+    task automatic core_reset_round(int round);
+      bit [31:0] data;
+      bit slverr;
+      target_t first;
+      bit [35:0] vpn;
+
+      // traffic with reads and snoops outstanding
+      set_knobs(0, 80, 80, 40, 90);
+      fork
+        random_traffic(300, 20, 1);
+      join_none
+      tick(150 + 37 * round);
+      while (reads.size() < 8)
+        tick();
+      disable fork;
+      snoop_queue.delete();
+      for (int k = 0; k < 4; k++)
+        snoop_only(random_data_line());
+      while (snoop_queue.size() > 0)
+        tick();
+      tick(round % 3);
+
+      // a miss for context 15, whose root is the reset value, and a snoop stay presented through the reset
+      core_reset_assert();
+      miss_queue.delete();
+      snoop_queue.delete();
+      misses_pushed = misses_accepted + (miss_valid ? 1 : 0);
+      vpn = 36'(rng64());
+      first = make_target(4'd15, vpn);
+      snoop_queue.delete();
+      push_target(first);
+      snoop_only(random_data_line());
+      tick(30);
+      apb_access(1'b0, REG_ROOT + 12'd4, 32'd0, data, slverr);
+      if (!slverr || data != 32'd0)
+        fail($sformatf("APB read during a core reset: pslverr %0d data %08h, expected 1 and 0", slverr, data));
+      apb_access(1'b1, REG_ROOT + 12'd8, 32'h1234_5678, data, slverr);
+      if (!slverr)
+        fail("APB write during a core reset without pslverr");
+      while (cycle < reset_assert_cycle + 200)
+        tick();
+      core_reset_release();
+      first_cycle_after_core_reset();
+
+      tick(40);
+      apb_read(REG_CTRL, data);
+      if (!data[0])
+        set_ctrl(1'b1, 4'b0011, 3'b000);
+      apb_expect(REG_ROOT + 12'd8, 32'd0, 32'hffff_ffff, "ROOT[2] after a write during core reset");
+      for (int c = 0; c < 15; c++)
+        set_root(4'(c), pool_root[c]);
+      set_knobs(0, 100, 100, 10, 40);
+      random_traffic(300, 10, 1);
+      wait_quiet();
+    endtask
+
+    task automatic reset_test();
+      bit [31:0] data;
+      bit slverr;
+      longint replies_before;
+      setup_roots();
+      for (int c = 0; c < 16; c++)
+        pool_root[c] = model.root_now(4'(c));
+      build_pool(200, 0, 14);
+      for (int round = 0; round < 3; round++)
+        core_reset_round(round);
+
+      // APB reset alone, in mid-traffic and in mid-access
+      set_knobs(0, 90, 90, 10, 40);
+      replies_before = replies;
+      fork
+        random_traffic(600, 10, 1);
+        begin
+          tick(200);
+          fork
+            apb_access(1'b1, REG_ROOT + 12'd12, pool_root[3], data, slverr);
+          join_none
+          @(posedge pclk);
+          @(posedge pclk);
+          #(pclk_period_ns * 0.3);
+          presetn = 1'b0;
+          disable fork;
+          apb_psel = 1'b0;
+          apb_penable = 1'b0;
+          repeat (5) @(posedge pclk);
+          #(pclk_period_ns * 0.4);
+          presetn = 1'b1;
+          apb_expect(REG_ROOT + 12'd12, pool_root[3], 32'hffff_ffff, "ROOT[3] in the first access after the APB reset");
+          apb_expect(REG_ROOT + 12'd20, pool_root[5], 32'hffff_ffff, "ROOT[5] after the APB reset");
+        end
+      join
+      wait_quiet();
+      if (replies == replies_before)
+        fail("no replies around the APB reset");
+
+      // an access pending when the core reset starts still ends
+      fork
+        apb_access(1'b0, REG_ROOT + 12'd4, 32'd0, data, slverr);
+        begin
+          @(posedge pclk);
+          @(posedge pclk);
+          core_reset(60);
+        end
+      join
+      tick(20);
+      apb_read(REG_CTRL, data);
+      if (!data[0])
+        set_ctrl(1'b1, 4'b0011, 3'b000);
+      for (int c = 0; c < 15; c++)
+        set_root(4'(c), pool_root[c]);
+      set_knobs(0, 100, 100, 10, 40);
+      random_traffic(200, 10, 0);
+      wait_quiet();
+    endtask
+
+    // memory test runs
+    task automatic run_bist(bit [8:0] expected_fail);
+      bit [31:0] data;
+      int polls;
+      wait_quiet();
+      set_ctrl(1'b0, 4'b0011, 3'b000);
+      apb_expect(REG_STATUS, 32'h1, 32'h3, "STATUS before BIST");
+      apb_write(REG_BIST_CTRL, 32'h1);
+      apb_read(REG_STATUS, data);
+      if (!data[1])
+        fail($sformatf("STATUS %08h: BIST_BUSY not set after the start", data));
+      if (data[2])
+        fail($sformatf("STATUS %08h: BIST_DONE still set after the start", data));
+      snoop_only(random_data_line());
+      for (int k = 0; k < 600; k++) begin
+        tick();
+        if (snp_ready === 1'b1 || miss_ready === 1'b1)
+          fail("snp_ready or miss_ready high while BIST runs");
+      end
+      polls = 0;
+      do begin
+        apb_read(REG_STATUS, data);
+        polls++;
+      end while (data[1] && polls < 2000);
+      if (!data[2])
+        fail($sformatf("STATUS %08h: BIST_DONE not set at the end", data));
+      if (data[3] != (expected_fail != 9'd0))
+        fail($sformatf("STATUS %08h: BIST_FAIL %0d, expected %0d", data, data[3], expected_fail != 9'd0));
+      apb_expect(REG_BIST_RESULT, 32'(expected_fail), 32'h1ff, "BIST_RESULT");
+      wait_snoops();
+      set_ctrl(1'b1, 4'b0011, 3'b000);
+    endtask
+
+    task automatic bist_test();
+      target_t targets[$];
+      setup_roots();
+      for (int k = 0; k < 24; k++)
+        targets.push_back(make_target(4'(k % 15), 36'(rng64())));
+      set_knobs(0, 100, 100, 6, 20);
+      foreach (targets[i]) begin
+        push_target(targets[i]);
+        push_miss(targets[i].context_id, vpn_near(targets[i].vpn, 3), 4'd1);
+      end
+      wait_quiet();
+      run_bist(9'd0);
+      // every valid flip-flop was cleared, so the walks read the tables again
+      foreach (targets[i]) begin
+        push_target(targets[i]);
+        push_miss(targets[i].context_id, vpn_near(targets[i].vpn, 3), 4'd1);
+      end
+      wait_quiet();
+      run_bist(9'd0);
+      pool = targets;
+      random_traffic(300, 10, 1);
+      wait_quiet();
+    endtask
+
+    task automatic bist_fault_test();
+      string macro;
+      bit [8:0] expected;
+      expected = 9'd0;
+      if ($value$plusargs("sram_stuck=%s", macro)) begin
+        case (macro)
+          "fakeram_256x128": expected = 9'h00f;
+          "fakeram7_64x256": expected = 9'h010;
+          "fakeram7_256x34": expected = 9'h060;
+          "fakeram_256x64": expected = 9'h180;
+          default: fail($sformatf("unknown macro %s", macro));
+        endcase
+        note($sformatf("stuck bit planted in %s, BIST_RESULT expected %03h", macro, expected));
+      end
+      run_bist(expected);
+    endtask
+
+    // workload run
+    // groups of four misses share one leaf line, and consecutive groups use distinct leaf lines
+    // under four cached L2 lines. Cache hits are not seen at the ports, so the lines figure is
+    // the reference model's count of the lines that each group's walk had to consume (one per
+    // level walked), taken when the group's first reply is accepted in the window.
+    task automatic workload_test();
+      bit [35:0] vpn;
+      target_t target;
+      longint start;
+      longint stop;
+      int window;
+      int group;
+      setup_roots();
+      window = 4000;
+      for (int table_number = 0; table_number < 32; table_number++)
+        for (int line = 6; line < 64; line++)
+          for (int k = 0; k < 8; k++)
+            map(4'd0, {9'd0, 9'd8, 9'(16 + table_number), 6'(line), 3'(k)}, 32'(rng64()), 4'hf);
+
+      // upper levels into the cache
+      set_knobs(0, 100, 100, 20, 40);
+      for (int table_number = 0; table_number < 32; table_number += 8) begin
+        push_miss(4'd0, {9'd0, 9'd8, 9'(16 + table_number), 6'd6, 3'd0}, 4'd1);
+        wait_quiet(5000, 40);
+      end
+
+      group = 0;
+      fork
+        begin
+          while (misses_accepted < 1000)
+            tick();
+          start = cycle;
+          in_window = 1'b1;
+          tick(window);
+          in_window = 1'b0;
+          stop = cycle;
+        end
+      join_none
+      for (int n = 0; n < (window / 4) + 600; n++) begin
+        vpn = {9'd0, 9'd8, 9'(16 + n % 32), 6'(6 + (n / 32) % 58), 3'd0};
+        for (int k = 0; k < 4; k++) begin
+          while (miss_queue.size() > 8)
+            tick();
+          push_miss(4'd0, {vpn[35:3], 3'(rng64())}, 4'(rng64()) & 4'b0111, group);
+        end
+        group++;
+      end
+      wait_quiet(40000, 10);
+      while (in_window)
+        tick();
+      $display("FIGURE misses_per_kcycle %0d", window_misses * 1000 / (stop - start));
+      $display("FIGURE lines_per_kcycle %0d", window_lines * 1000 / (stop - start));
+      $display("FIGURE replies_per_kcycle %0d", window_replies * 1000 / (stop - start));
+      $display("workload: window %0d cycles from cycle %0d, %0d misses, %0d replies, %0d lines, %0d beats",
+               stop - start, start, window_misses, window_replies, window_lines, window_beats);
+    endtask
+
+    // power virus run
+    task automatic virus_test();
+      target_t recent[$];
+      target_t target;
+      target_t base;
+      line_addr_t lines[$];
+      bit [35:0] vpn;
+      longint start;
+      longint stalls;
+      int length;
+      realtime start_ns;
+      setup_roots();
+      length = 4000;
+      for (int i = 0; i < 1500; i++) begin
+        if (pool.size() == 0 || chance(60))
+          target = make_target(4'(rng_range(0, 14)), 36'(rng64()));
+        else begin
+          base = pool[rng_below(pool.size())];
+          target = make_target(base.context_id, vpn_near(base.vpn, rng_range(0, 2)));
+        end
+        pool.push_back(target);
+        // every entry of a leaf line valid with random contents, so beats toggle about half their bits
+        void'(model.path_lines(target.context_id, target.vpn, lines));
+        for (int k = 0; k < 8; k++)
+          if (k != int'(target.vpn[2:0]))
+            model.init_line(lines[3], with_entry(model.line_now(lines[3]), 3'(k), make_entry(1'b1, 4'(rng64()), 32'(rng64()))));
+      end
+      set_knobs(0, 100, 100, 24, 40);
+      tick(20);
+      start = cycle;
+      start_ns = $realtime;
+      stalls = 0;
+      for (int n = 0; n < length; n++) begin
+        if (miss_queue.size() < 2) begin
+          if (recent.size() > 0 && chance(30)) begin
+            target = recent[rng_below(recent.size())];
+            push_miss(target.context_id, {target.vpn[35:3], 3'(rng64())}, 4'(rng64()));
+          end else begin
+            target = pool[rng_below(pool.size())];
+            recent.push_back(target);
+            if (recent.size() > 16)
+              void'(recent.pop_front());
+            push_miss(target.context_id, target.vpn, 4'(rng64()));
+          end
+        end
+        if (snoop_queue.size() < 2) begin
+          if (chance(4)) begin
+            target = pool[rng_below(pool.size())];
+            void'(model.path_lines(target.context_id, target.vpn, lines));
+            if (lines.size() == 4)
+              store(lines[3], with_entry(model.line_now(lines[3]), 3'(rng64()), make_entry(1'b1, 4'(rng64()), 32'(rng64()))));
+            else
+              snoop_only(random_data_line());
+          end else
+            snoop_only(random_data_line());
+        end
+        tick();
+        if (snp_ready !== 1'b1)
+          fail("snp_ready low during the power virus");
+        if (miss_valid && miss_ready !== 1'b1)
+          stalls++;
+      end
+      $display("FIGURE virus_start_ns %0d", longint'(start_ns));
+      $display("FIGURE virus_end_ns %0d", longint'($realtime));
+      $display("virus: %0d cycles, %0d misses, %0d replies, %0d snoops, %0d beats, intake stalled %0d cycles",
+               cycle - start, misses_accepted, replies, snoops_accepted, beats_returned, stalls);
+      wait_quiet(40000, 10);
+    endtask
+
+  endclass
+
+  bench env = new();
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  always @(posedge clk) begin
+    miss_t miss;
+    miss_request_t request;
+
+    if (miss_valid && miss_ready === 1'b1) begin
+      miss.vpn = miss_data[35:0];
+      miss.context_id = miss_data[39:36];
+      miss.access = miss_data[43:40];
+      miss.accepted = cycle;
+      miss.group = presented_group;
+      model.accept(miss_data[63:44], miss);
+      misses_accepted++;
+      last_miss_accept_cycle = cycle;
+      if (in_window)
+        window_misses++;
+    end
+
+    if (!(miss_valid && miss_ready !== 1'b1)) begin
+      if (miss_queue.size() > 0 && !miss_hold && !chance(miss_idle_pct)) begin
+        request = miss_queue.pop_front();
+        while (model.tag_busy(next_tag))
+          next_tag++;
+        miss_data <= pack_miss(next_tag, request.access, request.context_id, request.vpn);
+        presented_group <= request.group;
+        next_tag++;
+        miss_valid <= 1'b1;
+      end else
+        miss_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    snoop_wait_t waiting;
+    snoop_request_t request;
+
+    if (snp_ack_valid === 1'b1) begin
+      if (ack_queue.size() == 0)
+        env.fail($sformatf("snoop ack id %02h with no snoop waiting", snp_ack_id));
+      else begin
+        waiting = ack_queue.pop_front();
+        if (snp_ack_id !== waiting.id)
+          env.fail($sformatf("snoop ack id %02h, expected %02h (acks in snoop order)", snp_ack_id, waiting.id));
+        if (waiting.store)
+          model.store_acked(waiting.address, waiting.version, cycle);
+        snoops_acked++;
+      end
+    end else if (checks_on && snp_ack_valid !== 1'b0)
+      env.fail("snp_ack_valid unknown");
+
+    // the ack is due in S4 at the latest: four samples after the handshake
+    foreach (ack_queue[i])
+      if (!ack_queue[i].late && cycle - ack_queue[i].handshake > 4) begin
+        env.fail($sformatf("snoop id %02h (line %010h) not acked within 5 cycles of its handshake at %0d",
+                       ack_queue[i].id, ack_queue[i].address, ack_queue[i].handshake));
+        ack_queue[i].late = 1'b1;
+      end
+    while (ack_queue.size() > 0 && cycle - ack_queue[0].handshake > 200) begin
+      waiting = ack_queue.pop_front();
+      if (waiting.store)
+        model.store_acked(waiting.address, waiting.version, cycle);
+    end
+
+    if (snp_valid && snp_ready === 1'b1) begin
+      waiting.id = snp_data[47:40];
+      waiting.handshake = cycle;
+      waiting.address = snoop_presented.address;
+      waiting.store = snoop_presented.store;
+      waiting.version = snoop_presented.version;
+      waiting.late = 1'b0;
+      ack_queue.push_back(waiting);
+      snoops_accepted++;
+      last_snoop_handshake_cycle = cycle;
+    end
+
+    if (!(snp_valid && snp_ready !== 1'b1)) begin
+      if (snoop_queue.size() > 0 && !chance(snoop_idle_pct)) begin
+        request = snoop_queue.pop_front();
+        snoop_presented <= request;
+        snp_data <= {next_snoop_id, request.address, 2'(rng_below(4))};
+        next_snoop_id <= next_snoop_id + 8'd1;
+        snp_valid <= 1'b1;
+      end else
+        snp_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    read_t read;
+    int eligible[$];
+    bit earlier_same_id;
+    int pick;
+
+    if (ar_waiting) begin
+      if (m_axi_arvalid !== 1'b1)
+        env.fail("m_axi_arvalid fell while m_axi_arready was low");
+      else if ({m_axi_araddr, m_axi_arid, m_axi_arcache, m_axi_arprot, m_axi_arlen} !== ar_last)
+        env.fail("AR payload changed while waiting for m_axi_arready");
+    end
+    if (checks_on && $isunknown(m_axi_arvalid))
+      env.fail("m_axi_arvalid unknown");
+
+    if (m_axi_arvalid === 1'b1) begin
+      if ($isunknown({m_axi_araddr, m_axi_arid, m_axi_arlen, m_axi_arsize, m_axi_arburst, m_axi_arcache, m_axi_arprot}))
+        env.fail("AR payload unknown while m_axi_arvalid");
+      if (!ar_waiting)
+        ar_presented = cycle;
+      if (m_axi_arready) begin
+        if (m_axi_araddr[5:0] != 6'd0)
+          env.fail($sformatf("araddr %011h not line aligned", m_axi_araddr));
+        if (m_axi_arlen != 8'd0 || m_axi_arsize != 3'b110 || m_axi_arburst != 2'b01)
+          env.fail($sformatf("AR len %0d size %0d burst %0d, expected 0, 6, 1", m_axi_arlen, m_axi_arsize, m_axi_arburst));
+        if (m_axi_arcache != expected_arcache || m_axi_arprot != expected_arprot)
+          env.fail($sformatf("AR cache %04b prot %03b, expected %04b %03b", m_axi_arcache, m_axi_arprot,
+                         expected_arcache, expected_arprot));
+        if (int'(m_axi_arid[5:0]) >= walkers)
+          env.fail($sformatf("ARID walker %0d beyond %0d walkers", m_axi_arid[5:0], walkers));
+        if (reset_release_cycle > reset_assert_cycle && ar_presented > reset_release_cycle && !ar_seen_since_reset) begin
+          ar_seen_since_reset = 1'b1;
+          if (m_axi_arid[7:6] == ar_generation_before_reset && ar_seen_before_reset)
+            env.fail($sformatf("ARID generation %0d unchanged across a core reset", m_axi_arid[7:6]));
+        end
+        ar_generation = {6'd0, m_axi_arid[7:6]};
+        read.id = m_axi_arid;
+        read.address = m_axi_araddr[43:6];
+        read.data = model.line_now(m_axi_araddr[43:6]);
+        read.kind = model.response_of(m_axi_araddr[43:6]);
+        read.due = cycle + longint'(rng_range(latency_min, latency_max));
+        reads.push_back(read);
+        reads_issued++;
+        if (reads_of_line.exists(read.address))
+          reads_of_line[read.address]++;
+        else
+          reads_of_line[read.address] = 1;
+        ar_waiting = 1'b0;
+      end else begin
+        ar_waiting = 1'b1;
+        ar_last = {m_axi_araddr, m_axi_arid, m_axi_arcache, m_axi_arprot, m_axi_arlen};
+      end
+    end else
+      ar_waiting = 1'b0;
+    m_axi_arready <= chance(arready_pct);
+
+    if (m_axi_rvalid && m_axi_rready === 1'b1) begin
+      beats_returned++;
+      if (in_window)
+        window_beats++;
+    end
+    if (checks_on && !core_in_reset && $isunknown(m_axi_rready))
+      env.fail("m_axi_rready unknown");
+
+    if (!m_axi_rvalid || m_axi_rready === 1'b1) begin
+      eligible.delete();
+      for (int i = 0; i < reads.size(); i++) begin
+        earlier_same_id = 1'b0;
+        for (int j = 0; j < i; j++)
+          if (reads[j].id == reads[i].id)
+            earlier_same_id = 1'b1;
+        if (!earlier_same_id && reads[i].due <= cycle && !env.line_held(reads[i].address)) begin
+          eligible.push_back(i);
+          if (fabric_in_order)
+            break;
+        end
+      end
+      if (eligible.size() > 0) begin
+        pick = fabric_in_order ? eligible[0] : eligible[rng_below(eligible.size())];
+        read = reads[pick];
+        reads.delete(pick);
+        m_axi_rvalid <= 1'b1;
+        m_axi_rid <= read.id;
+        m_axi_rlast <= read.kind != RESP_NOLAST;
+        case (read.kind)
+          RESP_SLVERR: m_axi_rresp <= 2'b10;
+          RESP_DECERR: m_axi_rresp <= 2'b11;
+          RESP_EXOKAY: m_axi_rresp <= 2'b01;
+          default: m_axi_rresp <= 2'b00;
+        endcase
+        m_axi_rdata <= read.kind inside {RESP_SLVERR, RESP_DECERR, RESP_NOLAST} ? random_line() : read.data;
+      end else
+        m_axi_rvalid <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    bit exempt;
+    exempt = core_in_reset || (reset_release_cycle >= 0 && cycle < reset_release_cycle + 8);
+    if (rsp_waiting && !exempt) begin
+      if (rsp_valid !== 1'b1)
+        env.fail("rsp_valid fell while rsp_ready was low");
+      else if (rsp_data !== rsp_last)
+        env.fail($sformatf("rsp_data changed while waiting for rsp_ready: %h then %h", rsp_last, rsp_data));
+    end
+    if (checks_on && !core_in_reset && $isunknown(rsp_valid))
+      env.fail("rsp_valid unknown");
+
+    if (rsp_valid === 1'b1) begin
+      if (!rsp_waiting || rsp_data !== rsp_last)
+        rsp_presented = cycle;
+      if (rsp_ready) begin
+        env.check_reply(rsp_data, rsp_presented);
+        rsp_waiting = 1'b0;
+      end else begin
+        rsp_waiting = 1'b1;
+        rsp_last = rsp_data;
+      end
+    end else
+      rsp_waiting = 1'b0;
+    rsp_ready <= !rsp_hold && chance(rsp_ready_pct);
+  end
+
+  // readies in reset, unknown control outputs
+  always @(posedge clk) begin
+    if (rst_n === 1'b0 && cycle > 2) begin
+      if (miss_ready !== 1'b0)
+        env.fail("miss_ready not low during core reset");
+      if (snp_ready !== 1'b0)
+        env.fail("snp_ready not low during core reset");
+      if (m_axi_rready !== 1'b0)
+        env.fail("m_axi_rready not low during core reset");
+    end else if (checks_on && !core_in_reset) begin
+      if ($isunknown({miss_ready, snp_ready}))
+        env.fail("miss_ready or snp_ready unknown after reset");
+      if (snp_ack_valid === 1'b1 && $isunknown(snp_ack_id))
+        env.fail("snp_ack_id unknown while snp_ack_valid");
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (presetn === 1'b0 && $realtime > 3 * pclk_period_ns && apb_pready !== 1'b0)
+      env.fail("apb_pready not low during APB reset");
+    if (checks_on && presetn === 1'b1 && $isunknown({apb_pready, apb_pslverr}))
+      env.fail("apb_pready or apb_pslverr unknown after reset");
+  end
+
+  initial begin
+    longint quiet_since;
+    forever begin
+      env.tick(1000);
+      if (cycle > watchdog_cycles) begin
+        env.fail($sformatf("watchdog: run longer than %0d cycles", watchdog_cycles));
+        env.dump_state();
+        $display("BENCH FAIL");
+        $finish;
+      end
+      if (model != null && model.outstanding.size() > 0 && cycle - last_reply_cycle > 20000 &&
+          cycle - last_miss_accept_cycle > 20000) begin
+        env.fail("watchdog: misses outstanding and no reply for 20000 cycles");
+        env.dump_state();
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  end
+
+  initial begin
+    int seed;
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng_seed(seed);
+    model = new();
+    page_taken[32'd0] = 1'b1;
+    $display("run %s seed %0d clock %0.3f ns", test_name, seed, period_ns);
+
+    env.power_on();
+    case (test_name)
+      "basic": env.basic_test();
+      "faults": env.fault_test();
+      "snoop": env.snoop_test();
+      "abort": env.abort_test();
+      "reset": env.reset_test();
+      "bist": env.bist_test();
+      "bist_fault": env.bist_fault_test();
+      "workload": env.workload_test();
+      "virus": env.virus_test();
+      default: env.fail($sformatf("unknown test %s", test_name));
+    endcase
+    env.wait_quiet();
+    env.apb_expect(REG_STATUS, 32'h1, 32'h3, "STATUS idle at the end");
+    if (model.outstanding.size() != 0)
+      env.fail($sformatf("%0d misses never replied", model.outstanding.size()));
+
+    $display("FIGURE cycles %0d", cycle);
+    $display("%s: %0d cycles, %0d misses, %0d replies (%0d ok, %0d permission, %0d not present, %0d bus error), %0d snoops, %0d reads",
+             test_name, cycle, misses_accepted, replies,
+             outcomes_total.exists(4'h0) ? outcomes_total[4'h0] : 0,
+             outcomes_total.exists(4'h1) ? outcomes_total[4'h1] : 0,
+             (outcomes_total.exists(4'h4) ? outcomes_total[4'h4] : 0) + (outcomes_total.exists(4'h5) ? outcomes_total[4'h5] : 0) +
+             (outcomes_total.exists(4'h6) ? outcomes_total[4'h6] : 0) + (outcomes_total.exists(4'h7) ? outcomes_total[4'h7] : 0),
+             outcomes_total.exists(4'h8) ? outcomes_total[4'h8] : 0, snoops_accepted, reads_issued);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
