@@ -1,0 +1,117 @@
+include tools/tools.mk
+
+WALKERS ?= 32
+WALKERS_CANDIDATES ?= 24 28 32 36 40 44 48
+RTL_DIR ?= rtl
+RTL ?= $(sort $(wildcard $(RTL_DIR)/*.v))
+BUILD ?= build
+SDC := constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
+SETTINGS := flow/settings.tcl flow/libs.tcl
+
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBS := $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(ASAP7_LIB)/asap7sc7p5t_$(group))) \
+	$(ASAP7_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(ASAP7_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+MACRO_LIBS := $(foreach name,fakeram_256x128 fakeram7_64x256 fakeram_256x64 fakeram7_256x34,$(ASAP7_LIB)/$(name).lib)
+
+.PHONY: macros synth floorplan scan place repair detail image flow sizing ci-flow setup-check equivalence early check-floorplan check-placed check-cases model clean-flow
+
+# synthesis
+synth: $(BUILD)/synth/ptw.v
+$(BUILD)/synth/ptw.v: $(RTL) $(SDC) tools/synth.tcl
+	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
+	$(call synthesize,$(BUILD)/synth,$(WALKERS),$(RTL))
+
+sizing:
+	@for walkers in $(WALKERS_CANDIDATES); do \
+		mkdir -p $(BUILD)/sizing/$$walkers; \
+		$(call synthesize,$(BUILD)/sizing/$$walkers,$$walkers,$(RTL)); \
+		printf '%s ' $$walkers; grep -m1 -E '^ +[0-9]+ +[0-9.]+ cells' $(BUILD)/sizing/$$walkers/cells.rpt; \
+	done
+
+# layout stages
+floorplan: $(BUILD)/floorplan/ptw.odb
+$(BUILD)/floorplan/ptw.odb: $(BUILD)/synth/ptw.v flow/floorplan.tcl flow/pin_order $(SETTINGS) $(SDC)
+	mkdir -p $(@D)
+	$(call layout,floorplan,,$(@D),$<)
+
+scan: $(BUILD)/scan/ptw.odb
+$(BUILD)/scan/ptw.odb: $(BUILD)/floorplan/ptw.odb flow/scan.tcl $(SETTINGS)
+	mkdir -p $(@D)
+	$(call layout,scan,$<,$(@D),)
+
+place: $(BUILD)/place/ptw.odb
+$(BUILD)/place/ptw.odb: $(BUILD)/scan/ptw.odb flow/place.tcl flow/scan_stitch.tcl $(SETTINGS) $(SDC)
+	mkdir -p $(@D)
+	$(call layout,place,$<,$(@D),)
+
+repair: $(BUILD)/repair/ptw.odb
+$(BUILD)/repair/ptw.odb: $(BUILD)/place/ptw.odb flow/repair.tcl $(SETTINGS) $(SDC)
+	mkdir -p $(@D)
+	$(call layout,repair,$<,$(@D),)
+
+detail: $(BUILD)/detail/ptw.odb
+$(BUILD)/detail/ptw.odb: $(BUILD)/repair/ptw.odb flow/detail.tcl $(SETTINGS) $(SDC)
+	mkdir -p $(@D)
+	$(call layout,detail,$<,$(@D),)
+
+image: $(BUILD)/detail/ptw.png
+$(BUILD)/detail/ptw.png: $(BUILD)/detail/ptw.odb flow/image.tcl
+	IMAGE_DEF=$(abspath $(BUILD)/detail/ptw.def) IMAGE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl > $(BUILD)/detail/image.log 2>&1
+
+flow: detail image
+	cat $(BUILD)/detail/wns.rpt
+
+# checks on every landing: the flow through global placement
+ci-flow: setup-check check-floorplan equivalence early
+
+setup-check: $(BUILD)/place/ptw.odb
+	test ! -s $(BUILD)/place/check_setup.rpt || { cat $(BUILD)/place/check_setup.rpt; false; }
+	$(call check_layout_log,$(BUILD)/floorplan/log)
+	$(call check_layout_log,$(BUILD)/place/log)
+
+check-floorplan: $(BUILD)/place/ptw.odb scripts/check_floorplan.tcl
+	CHECK_DEF=$(BUILD)/place/ptw.def CHECK_SETTINGS=flow/settings.tcl CHECK_PIN_ORDER=flow/pin_order \
+		openroad -exit scripts/check_floorplan.tcl > $(BUILD)/place/check_floorplan.log 2>&1 \
+		|| { grep -E '^FAIL|^      ' $(BUILD)/place/check_floorplan.log | head -20; false; }
+	tail -1 $(BUILD)/place/check_floorplan.log
+
+check-placed: $(BUILD)/detail/ptw.odb scripts/check_floorplan.tcl
+	CHECK_DEF=$(BUILD)/detail/ptw.def CHECK_SETTINGS=flow/settings.tcl CHECK_PIN_ORDER=flow/pin_order CHECK_LEGAL=1 \
+		openroad -exit scripts/check_floorplan.tcl > $(BUILD)/detail/check_floorplan.log 2>&1 \
+		|| { grep -E '^FAIL|^      ' $(BUILD)/detail/check_floorplan.log | head -20; false; }
+	tail -1 $(BUILD)/detail/check_floorplan.log
+
+EQUIVALENCE_DIR = $(realpath $(BUILD))/equivalence
+equivalence: $(BUILD)/place/ptw.odb
+	rm -rf $(BUILD)/equivalence && mkdir -p $(BUILD)/equivalence/in
+	cp -r $(BUILD)/synth/stages $(BUILD)/equivalence/in/stages
+	cp $(BUILD)/place/ptw_functional.v $(BUILD)/equivalence/in/net.v
+	$(call reference,$(BUILD)/equivalence/in/ref.v,$(WALKERS),$(RTL),$(CELL_LIBS) $(MACRO_LIBS))
+	$(call equivalence,$(EQUIVALENCE_DIR),$(CELL_LIBS) $(MACRO_LIBS))
+	tail -3 $(BUILD)/equivalence/log
+
+# SRAM views without their own power, for the drop analysis
+macros: $(addprefix $(BUILD)/macros/,$(notdir $(MACRO_LIBS)))
+$(BUILD)/macros/%.lib: $(ASAP7_LIB)/%.lib scripts/macro_views.tcl
+	tclsh scripts/macro_views.tcl $(@D) $<
+
+early: $(BUILD)/place/ptw.odb macros
+	signoff run signoff/ptw.toml --early $(BUILD)/place/ptw.def
+
+# own check on bad inputs: each must fail
+check-cases: $(BUILD)/place/ptw.odb
+	@for case in tests/cases/floorplan_*; do \
+		settings=flow/settings.tcl; pins=flow/pin_order; \
+		test -f $$case/settings.tcl && settings=$$case/settings.tcl; \
+		test -f $$case/pin_order && pins=$$case/pin_order; \
+		if CHECK_DEF=$(BUILD)/place/ptw.def CHECK_SETTINGS=$$settings CHECK_PIN_ORDER=$$pins \
+			openroad -exit scripts/check_floorplan.tcl > $(BUILD)/place/$$(basename $$case).log 2>&1; \
+		then echo "$$case: passed, but must fail"; exit 1; \
+		else echo "$$case: failed as it must"; grep -m3 FAIL $(BUILD)/place/$$(basename $$case).log; fi; \
+	done
+
+model:
+	$(MAKE) -C model
+
+clean-flow:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/place $(BUILD)/repair $(BUILD)/detail $(BUILD)/equivalence

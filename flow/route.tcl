@@ -1,0 +1,56 @@
+source flow/corners.tcl
+set out $::env(STAGE_OUT)
+read_db $::env(STAGE_IN)
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+foreach {layer resistance} $mesh_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# global route; overflow stops the stage
+global_route -congestion_report_file $out/congestion.rpt -verbose
+report_wire_length -summary -global_route > $out/wire_length.rpt
+
+# repair on the routed estimate
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_after_repair.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max > $out/global_route.rpt
+report_tns >> $out/global_route.rpt
+report_worst_slack -min >> $out/global_route.rpt
+write_db $out/global_route.odb
+
+# antennas
+set antennas [check_antennas -report_file $out/antenna_global.rpt]
+if {$antennas > 0} {
+    repair_antennas -ratio_margin 10
+}
+
+detailed_route -output_drc $out/drc.rpt -verbose 1
+set violations [detailed_route -check_only]
+check_antennas -report_file $out/antenna.rpt
+
+estimate_parasitics -placement
+report_worst_slack -max > $out/wns.rpt
+report_tns >> $out/wns.rpt
+report_worst_slack -min >> $out/wns.rpt
+report_wire_length -summary -detailed_route >> $out/wire_length.rpt
+report_design_area
+write_db $out/ptw.odb
+write_def $out/ptw.def
