@@ -257,9 +257,9 @@ module ptw_line_cache #(
   assign lookup_retry_valid = l2_go && l2_hit && fill_busy;
   assign lookup_retry_walker = l2_walker;
 
-  // data macros: fill writes go first
+  // data macros: fill writes go first, and a fill cycle never reads
   wire data_ce = fill_write || data_read;
-  wire [7:0] data_address = fill_write ? {fill_set, fill_way} : {l2_set, hit_way};
+  wire [7:0] data_address = fill_busy ? {fill_set, fill_way} : {l2_set, hit_way};
   wire [511:0] data_row;
   wire [3:0] data_fail;
 
