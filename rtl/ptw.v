@@ -1,5 +1,5 @@
 module ptw #(
-  parameter WALKERS = 32
+  parameter WALKERS = 24
 ) (
   input clk,
   input rst_n,

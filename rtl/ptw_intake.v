@@ -1,5 +1,5 @@
 module ptw_intake #(
-  parameter WALKERS = 32
+  parameter WALKERS = 24
 ) (
   input clk,
   input reset,

@@ -1,5 +1,5 @@
 module ptw_regs #(
-  parameter WALKERS = 32
+  parameter WALKERS = 24
 ) (
   input pclk,
   input presetn,

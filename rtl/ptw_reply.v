@@ -1,5 +1,5 @@
 module ptw_reply #(
-    parameter WALKERS = 32
+    parameter WALKERS = 24
 ) (
     input  wire               clk,
     input  wire               reset,
