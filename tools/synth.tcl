@@ -21,7 +21,10 @@ read_liberty {*}$libs
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQNx*_* DHLx*_* DLLx*_* SDF*_* ICG*_* *_ASAP7_75t_R}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
-read_rtl -top ptw -parameter WALKERS=$walkers {*}$sources
+# WALKERS stays at the RTL's default unless a value is given
+set parameters {}
+if {$walkers ne "default"} { lappend parameters -parameter WALKERS=$walkers }
+read_rtl -top ptw {*}$parameters {*}$sources
 
 # registers as written, for the equivalence proof and the scan swap
 set_register_policy keep
