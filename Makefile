@@ -1,6 +1,7 @@
 include tools/tools.mk
 
-WALKERS ?= 32
+# empty keeps the RTL's default
+WALKERS ?=
 WALKERS_CANDIDATES ?= 24 28 32 36 40 44 48
 RTL_DIR ?= rtl
 RTL ?= $(sort $(wildcard $(RTL_DIR)/*.v))

@@ -4,4 +4,11 @@ foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
 read_def $::env(IMAGE_DEF)
-save_image -resolution 0.12 $::env(IMAGE_PNG)
+
+# the picture shows cells and macros; supply wires are left out of this copy
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+        foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+    }
+}
+save_image -resolution 0.1 $::env(IMAGE_PNG)

@@ -59,7 +59,8 @@ set clock_layers M4-M7
 set scan_chains 16
 set scan_pclk_chain 15
 set scan_twin_pattern {^DFFHQNx([0-9])_ASAP7_75t_(L|SL|R)$}
-set scan_exclude {*reset_sync* *u_*reset.*}
+# the reset synchronizers stay off the chains (their flops have an asynchronous reset and no scan twin anyway)
+set scan_exclude {u_core_reset.* u_apb_reset.*}
 set scan_sync_first {*u_*sync*stage1* *sync*meta*}
 set scan_enable_group 32
 set scan_enable_buffer BUFx4_ASAP7_75t_L
