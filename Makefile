@@ -7,7 +7,7 @@ RTL_DIR ?= rtl
 RTL ?= $(sort $(wildcard $(RTL_DIR)/*.v))
 BUILD ?= build
 SDC := constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
-SETTINGS := flow/settings.tcl flow/libs.tcl
+SETTINGS := flow/settings.tcl flow/libs.tcl flow/rc.tcl
 
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CELL_LIBS := $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(ASAP7_LIB)/asap7sc7p5t_$(group))) \
@@ -91,9 +91,9 @@ equivalence: $(BUILD)/place/ptw.odb
 	$(call equivalence,$(EQUIVALENCE_DIR),$(CELL_LIBS) $(MACRO_LIBS))
 	tail -3 $(BUILD)/equivalence/log
 
-# SRAM views without their own power, for the drop analysis
-macros: $(addprefix $(BUILD)/macros/,$(notdir $(MACRO_LIBS)))
-$(BUILD)/macros/%.lib: $(ASAP7_LIB)/%.lib scripts/macro_views.tcl
+# SRAM views without their own power, for the drop analysis, where the sign-off configuration names them
+macros: $(addprefix build/macros/,$(notdir $(MACRO_LIBS)))
+build/macros/%.lib: $(ASAP7_LIB)/%.lib scripts/macro_views.tcl
 	tclsh scripts/macro_views.tcl $(@D) $<
 
 early: $(BUILD)/place/ptw.odb macros

@@ -2,7 +2,7 @@ source flow/libs.tcl
 set out $::env(STAGE_OUT)
 read_db $::env(STAGE_IN)
 read_sdc constraints/func.sdc
-source $platform/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 detailed_placement

@@ -3,7 +3,7 @@ set out $::env(STAGE_OUT)
 read_verilog $::env(NETLIST)
 link_design $top
 read_sdc constraints/func.sdc
-source $platform/setRC.tcl
+source flow/rc.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
