@@ -132,11 +132,14 @@ package ptw_ref_model_pkg;
     // a core reset returns every root to its reset value and drops every miss
     function void core_reset(longint now);
       root_version_t version;
-      version.page = 32'd0;
-      version.start = now;
-      version.superseded = NEVER;
       for (int c = 0; c < 16; c++) begin
-        roots[c].delete();
+        version = roots[c][roots[c].size() - 1];
+        if (version.superseded > now + 1)
+          version.superseded = now + 1;
+        roots[c][roots[c].size() - 1] = version;
+        version.page = 32'd0;
+        version.start = now + 1;
+        version.superseded = NEVER;
         roots[c].push_back(version);
       end
       foreach (outstanding[tag])

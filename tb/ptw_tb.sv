@@ -232,6 +232,7 @@ module ptw_tb;
   bit [31:0] pool_root[16];
   bit ar_seen_before_reset = 1'b0;
   longint watchdog_cycles = 400000;
+  bit trace = 1'b0;
 
   class bench;
 
@@ -278,7 +279,7 @@ module ptw_tb;
       end else if (model.dropped.exists(tag)) begin
         miss = model.dropped[tag];
         model.dropped.delete(tag);
-        if (presented >= model.drop_cycle)
+        if (presented > model.drop_cycle)
           fail($sformatf("reply tag %05h for a miss dropped by the core reset at %0d, presented at %0d",
                          tag, model.drop_cycle, presented));
       end else begin
@@ -387,10 +388,12 @@ module ptw_tb;
     function automatic bit [31:0] new_page(int align = 1);
       bit [63:0] value;
       bit [31:0] page;
-      do begin
+      value = rng64();
+      page = value[31:0] & ~32'(align - 1);
+      while (page_taken.exists(page) || page == 32'd0) begin
         value = rng64();
         page = value[31:0] & ~32'(align - 1);
-      end while (page_taken.exists(page) || page == 32'd0);
+      end
       page_taken[page] = 1'b1;
       return page;
     endfunction
@@ -413,12 +416,10 @@ module ptw_tb;
 
     function automatic line_addr_t random_data_line();
       bit [63:0] value;
-      line_addr_t address;
-      do begin
+      value = rng64();
+      while (model.line_known(value[37:0]))
         value = rng64();
-        address = value[37:0];
-      end while (model.line_known(address));
-      return address;
+      return value[37:0];
     endfunction
 
     function automatic void put_line(line_addr_t address, line_t data);
@@ -512,10 +513,12 @@ module ptw_tb;
       int keep;
       keep = (level < 0) ? 0 : 6 + 9 * level;
       mask = (keep == 0) ? 36'd0 : ~36'd0 << (36 - keep);
-      do begin
+      value = rng64();
+      result = (base & mask) | (value[35:0] & ~mask);
+      while (level < 3 && line_key(4'd0, result, level + 1) == line_key(4'd0, base, level + 1)) begin
         value = rng64();
         result = (base & mask) | (value[35:0] & ~mask);
-      end while (level < 3 && line_key(4'd0, result, level + 1) == line_key(4'd0, base, level + 1));
+      end
       return result;
     endfunction
 
@@ -702,9 +705,21 @@ module ptw_tb;
       return 1'b1;
     endfunction
 
-    // walks each target alone, then again after the installs: the second pass must find every line cached
+    // uncaches every line of the targets, walks each target alone, then walks them again: with no more
+    // lines than ways in any cache or filter set, the second pass must find every line cached
     task automatic check_cached(target_t targets[$], string what);
       longint earlier;
+      line_addr_t lines[$];
+      bit stored[line_addr_t];
+      foreach (targets[i]) begin
+        void'(model.path_lines(targets[i].context_id, targets[i].vpn, lines));
+        foreach (lines[k])
+          if (!stored.exists(lines[k])) begin
+            stored[lines[k]] = 1'b1;
+            store(lines[k], model.line_now(lines[k]));
+          end
+      end
+      wait_snoops();
       foreach (targets[i]) begin
         push_target(targets[i]);
         wait_quiet(5000, 30);
@@ -1049,7 +1064,7 @@ module ptw_tb;
       // mixed traffic with back-pressure everywhere
       build_pool(160, 0, 14);
       set_knobs(20, 70, 70, 4, 60);
-      random_traffic(1500, 10, 1);
+      random_traffic(6000, 10, 1);
       wait_quiet();
     endtask
 
@@ -1112,7 +1127,7 @@ module ptw_tb;
       foreach (leaders[i])
         pool.push_back(leaders[i]);
       set_knobs(10, 80, 80, 4, 50);
-      random_traffic(1200, 5, 0, 30);
+      random_traffic(5000, 5, 0, 30);
       wait_quiet();
     endtask
 
@@ -1333,6 +1348,12 @@ module ptw_tb;
       replaced_line_test();
       long_merge_test(1'b1);
       long_merge_test(1'b0);
+
+      // stores to lines in use at a high rate, with back-pressure
+      build_pool(150, 0, 14);
+      set_knobs(10, 80, 80, 4, 40);
+      random_traffic(4000, 30, 8);
+      wait_quiet();
     endtask
 
     // abort run
@@ -1361,9 +1382,12 @@ module ptw_tb;
       end
       for (int round = 0; round < 24; round++) begin
         foreach (leaves[i])
+          store(leaves[i], model.line_now(leaves[i]));
+        wait_snoops();
+        foreach (leaves[i]) begin
           hold_line(leaves[i]);
-        foreach (leaves[i])
           leaf_reads[i] = reads_of(leaves[i]);
+        end
         foreach (set_targets[i])
           push_target(set_targets[i]);
         foreach (leaves[i])
@@ -1385,7 +1409,7 @@ module ptw_tb;
       foreach (set_targets[i])
         pool.push_back(set_targets[i]);
       set_knobs(0, 100, 100, 10, 40);
-      random_traffic(2000, 5, 1);
+      random_traffic(5000, 5, 1);
       wait_quiet();
 
       // the set still caches: no way was left reserved by a discarded beat
@@ -1451,8 +1475,10 @@ module ptw_tb;
         random_traffic(300, 20, 1);
       join_none
       tick(150 + 37 * round);
-      while (reads.size() < 8)
+      // every walker with a read out, as far as the traffic gets there
+      for (int k = 0; k < 2000 && reads.size() < walkers - 2; k++)
         tick();
+      note($sformatf("core reset with %0d reads and %0d misses outstanding", reads.size(), model.outstanding.size()));
       disable fork;
       snoop_queue.delete();
       for (int k = 0; k < 4; k++)
@@ -1503,7 +1529,7 @@ module ptw_tb;
       for (int c = 0; c < 16; c++)
         pool_root[c] = model.root_now(4'(c));
       build_pool(200, 0, 14);
-      for (int round = 0; round < 3; round++)
+      for (int round = 0; round < 5; round++)
         core_reset_round(round);
 
       // APB reset alone, in mid-traffic and in mid-access
@@ -1611,20 +1637,25 @@ module ptw_tb;
       wait_quiet();
     endtask
 
+    function automatic bit [8:0] stuck_mask(string macro);
+      case (macro)
+        "fakeram_256x128": return 9'h00f;
+        "fakeram7_64x256": return 9'h010;
+        "fakeram7_256x34": return 9'h060;
+        "fakeram_256x64": return 9'h180;
+        default: return 9'h000;
+      endcase
+    endfunction
+
     task automatic bist_fault_test();
       string macro;
       bit [8:0] expected;
-      expected = 9'd0;
-      if ($value$plusargs("sram_stuck=%s", macro)) begin
-        case (macro)
-          "fakeram_256x128": expected = 9'h00f;
-          "fakeram7_64x256": expected = 9'h010;
-          "fakeram7_256x34": expected = 9'h060;
-          "fakeram_256x64": expected = 9'h180;
-          default: fail($sformatf("unknown macro %s", macro));
-        endcase
-        note($sformatf("stuck bit planted in %s, BIST_RESULT expected %03h", macro, expected));
-      end
+      macro = "";
+      void'($value$plusargs("sram_stuck=%s", macro));
+      expected = stuck_mask(macro);
+      if (macro != "" && expected == 9'h000)
+        fail($sformatf("unknown macro %s", macro));
+      note($sformatf("stuck bit planted in '%s', BIST_RESULT expected %03h", macro, expected));
       run_bist(expected);
     endtask
 
@@ -1712,7 +1743,7 @@ module ptw_tb;
           if (k != int'(target.vpn[2:0]))
             model.init_line(lines[3], with_entry(model.line_now(lines[3]), 3'(k), make_entry(1'b1, 4'(rng64()), 32'(rng64()))));
       end
-      set_knobs(0, 100, 100, 24, 40);
+      set_knobs(0, 100, 100, 12, 20);
       tick(20);
       start = cycle;
       start_ns = $realtime;
@@ -1772,6 +1803,9 @@ module ptw_tb;
       miss.accepted = cycle;
       miss.group = presented_group;
       model.accept(miss_data[63:44], miss);
+      if (trace)
+        $display("trace %0d miss tag %05h ctx %0d vpn %09h access %04b", cycle, miss_data[63:44], miss.context_id,
+                 miss.vpn, miss.access);
       misses_accepted++;
       last_miss_accept_cycle = cycle;
       if (in_window)
@@ -1796,7 +1830,9 @@ module ptw_tb;
     snoop_wait_t waiting;
     snoop_request_t request;
 
-    if (snp_ack_valid === 1'b1) begin
+    if (!checks_on) begin
+      // outputs are not judged before the power-on reset has acted
+    end else if (snp_ack_valid === 1'b1) begin
       if (ack_queue.size() == 0)
         env.fail($sformatf("snoop ack id %02h with no snoop waiting", snp_ack_id));
       else begin
@@ -1831,6 +1867,8 @@ module ptw_tb;
       waiting.version = snoop_presented.version;
       waiting.late = 1'b0;
       ack_queue.push_back(waiting);
+      if (trace)
+        $display("trace %0d snoop id %02h line %010h store %0d", cycle, waiting.id, waiting.address, waiting.store);
       snoops_accepted++;
       last_snoop_handshake_cycle = cycle;
     end
@@ -1862,9 +1900,13 @@ module ptw_tb;
     if (checks_on && $isunknown(m_axi_arvalid))
       env.fail("m_axi_arvalid unknown");
 
-    if (m_axi_arvalid === 1'b1) begin
+    if (!checks_on) begin
+      // a request left from the start state is taken and not answered
+      ar_waiting = 1'b0;
+    end else if (m_axi_arvalid === 1'b1) begin
       if ($isunknown({m_axi_araddr, m_axi_arid, m_axi_arlen, m_axi_arsize, m_axi_arburst, m_axi_arcache, m_axi_arprot}))
-        env.fail("AR payload unknown while m_axi_arvalid");
+        env.fail($sformatf("AR payload unknown while m_axi_arvalid: addr %h id %h len %h size %h burst %h cache %h prot %h",
+                           m_axi_araddr, m_axi_arid, m_axi_arlen, m_axi_arsize, m_axi_arburst, m_axi_arcache, m_axi_arprot));
       if (!ar_waiting)
         ar_presented = cycle;
       if (m_axi_arready) begin
@@ -1889,6 +1931,8 @@ module ptw_tb;
         read.kind = model.response_of(m_axi_araddr[43:6]);
         read.due = cycle + longint'(rng_range(latency_min, latency_max));
         reads.push_back(read);
+        if (trace)
+          $display("trace %0d read id %02h line %010h", cycle, read.id, read.address);
         reads_issued++;
         if (reads_of_line.exists(read.address))
           reads_of_line[read.address]++;
@@ -1901,9 +1945,11 @@ module ptw_tb;
       end
     end else
       ar_waiting = 1'b0;
-    m_axi_arready <= chance(arready_pct);
+    m_axi_arready <= !checks_on || chance(arready_pct);
 
     if (m_axi_rvalid && m_axi_rready === 1'b1) begin
+      if (trace)
+        $display("trace %0d beat id %02h resp %0d last %0d", cycle, m_axi_rid, m_axi_rresp, m_axi_rlast);
       beats_returned++;
       if (in_window)
         window_beats++;
@@ -1955,10 +2001,12 @@ module ptw_tb;
     if (checks_on && !core_in_reset && $isunknown(rsp_valid))
       env.fail("rsp_valid unknown");
 
-    if (rsp_valid === 1'b1) begin
+    if (rsp_valid === 1'b1 && checks_on) begin
       if (!rsp_waiting || rsp_data !== rsp_last)
         rsp_presented = cycle;
       if (rsp_ready) begin
+        if (trace)
+          $display("trace %0d reply %h presented %0d", cycle, rsp_data, rsp_presented);
         env.check_reply(rsp_data, rsp_presented);
         rsp_waiting = 1'b0;
       end else begin
@@ -1967,7 +2015,7 @@ module ptw_tb;
       end
     end else
       rsp_waiting = 1'b0;
-    rsp_ready <= !rsp_hold && chance(rsp_ready_pct);
+    rsp_ready <= checks_on && !rsp_hold && chance(rsp_ready_pct);
   end
 
   // readies in reset, unknown control outputs
@@ -2019,6 +2067,7 @@ module ptw_tb;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
     rng_seed(seed);
     model = new();
     page_taken[32'd0] = 1'b1;
