@@ -234,6 +234,9 @@ module ptw_tb;
   longint watchdog_cycles = 400000;
   bit trace = 1'b0;
 
+  // Verilator 5.046 loses a write to a local variable when a method call or a timing control follows
+  // it inside the same branch or loop body, so such writes come after the calls or return from a
+  // function of their own (random_data_line, stuck_mask).
   class bench;
 
     function automatic void fail(string text);
