@@ -234,9 +234,9 @@ module ptw_tb;
   longint watchdog_cycles = 400000;
   bit trace = 1'b0;
 
-  // Verilator 5.046 loses a write to a local variable when a method call or a timing control follows
-  // it inside the same branch or loop body, so such writes come after the calls or return from a
-  // function of their own (random_data_line, stuck_mask).
+  // the liveness pass of Verilator 5.046 loses a write to a local variable when a method call or a
+  // timing control follows it inside the same branch or loop body, so such writes come after the
+  // calls or return from a function of their own (random_data_line, stuck_mask)
   class bench;
 
     function automatic void fail(string text);
@@ -874,6 +874,7 @@ module ptw_tb;
       target_t leader;
       target_t group[$];
       line_addr_t lines[$];
+      int leaf_reads;
       set_knobs(0, 100, 100, 120, 160);
       for (int round = 0; round < 6; round++) begin
         group.delete();
@@ -885,12 +886,17 @@ module ptw_tb;
         // followers of followers
         group.push_back(make_target(leader.context_id, vpn_near(group[5].vpn, 2)));
         group.push_back(make_target(leader.context_id, vpn_near(group[7].vpn, 3)));
+        void'(model.path_lines(leader.context_id, leader.vpn, lines));
+        leaf_reads = reads_of(lines[3]);
         foreach (group[i])
           push_target(group[i]);
         // full merges onto the leader's leaf line with every entry index
         for (int k = 0; k < 8; k++)
           push_miss(leader.context_id, {leader.vpn[35:3], 3'(k)}, 4'(rng64()));
         wait_quiet(10000, 10);
+        if (reads_of(lines[3]) != leaf_reads + 1)
+          fail($sformatf("leaf line %010h read %0d times by a walk and its full merges", lines[3],
+                         reads_of(lines[3]) - leaf_reads));
       end
     endtask
 
