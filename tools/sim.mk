@@ -1,0 +1,4 @@
+# command line of simulation (poppy), four-state
+
+# $(1) sources and plusargs, $(2) cell model libraries, $(3) top, $(4) seed, $(5) log, $(6) non-empty for a netlist (cell timing off)
+simulate = poppy sim $(1) $(addprefix -v ,$(2)) --top $(3) --seed $(4) --threads 4 $(if $(6),-nospecify) > $(5) 2>&1
