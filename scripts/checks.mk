@@ -1,0 +1,51 @@
+include tools/sim.mk
+
+CHECKS = $(BUILD)/checks
+SIM_SEED ?= 1
+KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+RTL_CELL_MODELS = $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+NETLIST_CELL_MODELS = $(addprefix $(KIT_MODELS)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+SRAM_MODELS = $(sort $(wildcard models/*.v))
+
+# the last netlist that the flow writes
+SCAN_NETLIST ?= $(BUILD)/detail/ptw.v
+$(BUILD)/detail/ptw.v: $(BUILD)/detail/ptw.odb ;
+
+.PHONY: four-state scan-shift check-cases-sim
+
+# four-state simulation of the RTL: no control output unknown from reset on
+four-state:
+	rm -rf $(CHECKS)/four_state && mkdir -p $(CHECKS)/four_state
+	status=0; \
+	$(call simulate,tests/xcheck_tb.sv $(SRAM_MODELS) $(RTL),$(RTL_CELL_MODELS),xcheck_tb,$(SIM_SEED),$(CHECKS)/four_state/log,) || status=$$?; \
+	sh scripts/four_state.sh judge $(CHECKS)/four_state/log $$status
+
+# scan shift through every chain of the netlist
+scan-shift: $(SCAN_NETLIST)
+	rm -rf $(CHECKS)/scan_shift && mkdir -p $(CHECKS)/scan_shift
+	python3 scripts/scan_shift.py prepare $(SCAN_NETLIST) $(CHECKS)/scan_shift
+	status=0; \
+	$(call simulate,tests/scan_shift_tb.sv $(CHECKS)/scan_shift/netlist.v $(SRAM_MODELS) +chains=$(CHECKS)/scan_shift/chains.hex,$(NETLIST_CELL_MODELS),scan_shift_tb,$(SIM_SEED),$(CHECKS)/scan_shift/log,netlist) || status=$$?; \
+	python3 scripts/scan_shift.py judge $(CHECKS)/scan_shift/log $$status
+
+# own simulation checks on bad inputs: each must fail
+check-cases-sim: $(SCAN_NETLIST)
+	@for case in tests/cases/four_state_*; do \
+		out=$(CHECKS)/cases/$$(basename $$case); \
+		rm -rf $$out && mkdir -p $$out; \
+		sh scripts/four_state.sh patch $$case $$out || exit 1; \
+		status=0; \
+		$(call simulate,tests/xcheck_tb.sv $(SRAM_MODELS) $$out/rtl/*.v,$(RTL_CELL_MODELS),xcheck_tb,$(SIM_SEED),$$out/log,) || status=$$?; \
+		sh scripts/four_state.sh expect $$out/log $$status "$$(cat $$case/expect)" > $$out/expect.log || { cat $$out/expect.log; exit 1; }; \
+		echo "$$case: failed as it must"; cat $$out/expect.log; \
+	done
+	@for case in tests/cases/scan_shift_*; do \
+		out=$(CHECKS)/cases/$$(basename $$case); \
+		rm -rf $$out && mkdir -p $$out; \
+		python3 scripts/scan_shift.py prepare $(SCAN_NETLIST) $$out --case $$case/ties > $$out/prepare.log || { cat $$out/prepare.log; exit 1; }; \
+		status=0; \
+		$(call simulate,tests/scan_shift_tb.sv $$out/netlist.v $(SRAM_MODELS) +chains=$$out/chains.hex,$(NETLIST_CELL_MODELS),scan_shift_tb,$(SIM_SEED),$$out/log,netlist) || status=$$?; \
+		python3 scripts/scan_shift.py expect $$out/log $$status $$case/ties > $$out/expect.log || { cat $$out/expect.log; exit 1; }; \
+		echo "$$case: failed as it must"; grep -m1 'case ties' $$out/prepare.log; cat $$out/expect.log; \
+	done
