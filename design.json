@@ -58,7 +58,6 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=basic",
@@ -68,6 +67,9 @@
       "+test=reset",
       "+test=bist",
       "+test=bist_fault +sram_stuck=fakeram_256x128",
+      "+test=bist_fault +sram_stuck=fakeram7_64x256",
+      "+test=bist_fault +sram_stuck=fakeram_256x64",
+      "+test=bist_fault +sram_stuck=fakeram7_256x34",
       "+test=workload",
       "+test=virus"
     ]

@@ -44,3 +44,5 @@ reason = "scan chains are swapped and stitched in the layout"
 [power]
 mode = "func"
 workload = "test=virus"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
