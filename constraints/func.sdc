@@ -15,7 +15,7 @@ set_case_analysis 0 [get_ports scan_en]
 # the reset synchronizers are in use in functional mode
 set_case_analysis 0 [get_ports test_mode]
 
-# scan ports carry nothing in functional mode; half the core period keeps them timed without binding
+# scan ports carry nothing in functional mode, so half the core period keeps them timed without binding
 set test_budget 588
 
 source constraints/interfaces.sdc

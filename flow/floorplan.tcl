@@ -112,7 +112,7 @@ proc place {inst x y orientation} {
     lassign [master_size $inst] width height
     lappend ::placed [list [$inst getName] $x $y [expr {$x + $width}] [expr {$y + $height}]]
 }
-# a pair mirrored about a shared channel, pins facing it; the left macro is MY so its left-edge pins turn right
+# a mirrored pair with its pins facing a shared channel, the west macro turned MY
 proc place_pairs {insts left gap_between_pairs} {
     set x $left
     foreach {west east} $insts {
@@ -201,7 +201,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM supply pins run on M4 across the macro; M5 straps over them
+# M5 straps over the SRAM supply pins, which run on M4 across each macro
 # the grid's halo is narrower than the rows' so that the core straps still reach the rails beside each macro
 define_pdn_grid -name sram -macro -cells {fakeram.*} -voltage_domains CORE -grid_over_boundary \
     -halo [expr {$macro_halo / 2}]

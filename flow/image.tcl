@@ -5,7 +5,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(IMAGE_DEF)
 
-# the picture shows cells and macros; supply wires are left out of this copy
+# cells and macros only, without the supply wires
 foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} {
         foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }

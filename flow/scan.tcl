@@ -4,7 +4,7 @@ read_db $::env(STAGE_IN)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# every edge flop takes its scan twin; the reset synchronizers stay plain
+# every edge flop takes its scan twin, the reset synchronizers excepted
 set port [$block findBTerm scan_en]
 set enable [$port getNet]
 if {$enable eq "NULL"} {

@@ -119,7 +119,7 @@ dict for {chain order} $chains {
     dict set chains $chain $order
 }
 
-# scan enable tree: a buffer for each group of nearby flops, and trunk buffers over the groups
+# scan enable tree, a leaf buffer for each group of nearby flops under trunk buffers
 set enable [[$block findBTerm scan_en] getNet]
 set leaf_master [[ord::get_db] findMaster $scan_enable_buffer]
 set trunk_master [[ord::get_db] findMaster $scan_enable_trunk_buffer]

@@ -23,7 +23,7 @@ set row_height 0.27
 set site_width 0.054
 # die to core margin, a whole number of rows so that the die keeps its ratio
 set core_margin 1.08
-# macro origins snap to the M4 and M5 pin tracks and the rows
+# macro origins snap to the M4 and M5 tracks
 set macro_grid_x 0.432
 set macro_grid_y 0.192
 set macro_halo 2.0

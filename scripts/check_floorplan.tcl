@@ -74,7 +74,7 @@ foreach a $boxes {
         check {!($ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1)} "[$inst_a getName] and [$inst_b getName] do not overlap"
     }
 }
-# an MY macro faces an R0 twin across the channel; an R0 macro without one faces open rows
+# each MY macro faces its R0 twin across the channel
 set channel [expr {round($macro_channel * $dbu)}]
 foreach a $boxes {
     lassign $a inst x0 y0 x1 y1
