@@ -183,8 +183,8 @@ module ptw #(
   wire alloc_follow;
   wire [5:0] alloc_leader;
   wire [1:0] alloc_follow_level;
-  wire leaf_valid;
-  wire [5:0] leaf_walker;
+  wire last_line_valid;
+  wire [5:0] last_line_walker;
   wire intake_idle;
 
   ptw_intake #(
@@ -203,8 +203,8 @@ module ptw #(
     .walker_busy(walker_busy),
     .root_table(root_table),
     .merge_ready(merge_ready),
-    .leaf_valid(leaf_valid),
-    .leaf_walker(leaf_walker),
+    .last_line_valid(last_line_valid),
+    .last_line_walker(last_line_walker),
     .merge_valid(merge_valid),
     .merge_walker(merge_walker),
     .merge_tag(merge_tag),
@@ -439,8 +439,8 @@ module ptw #(
     .install_valid(install_valid),
     .install_walker(install_walker),
     .install_level(install_level),
-    .leaf_valid(leaf_valid),
-    .leaf_walker(leaf_walker),
+    .last_line_valid(last_line_valid),
+    .last_line_walker(last_line_walker),
     .cmp_valid(cmp_valid),
     .cmp_walker(cmp_walker),
     .cmp_own_pending(cmp_own_pending),

@@ -16,8 +16,8 @@ module ptw_intake #(
   input [WALKERS-1:0] walker_busy,
   input [16*32-1:0] root_table,
   input merge_ready,
-  input leaf_valid,
-  input [5:0] leaf_walker,
+  input last_line_valid,
+  input [5:0] last_line_walker,
 
   output reg merge_valid,
   output reg [5:0] merge_walker,
@@ -106,7 +106,7 @@ module ptw_intake #(
       wire deep1 = level1 && walker_l <= 2'd1;
       wire deep0 = level0 && walker_l == 2'd0;
 
-      assign merge_candidate[c] = walker_eligible[c] && level3 && !(leaf_valid && leaf_walker == c);
+      assign merge_candidate[c] = walker_eligible[c] && level3 && !(last_line_valid && last_line_walker == c);
       assign follow_candidate[c] = walker_eligible[c] && (deep2 || deep1 || deep0);
       assign follow_depth[2*c +: 2] = deep2 ? 2'd2 : (deep1 ? 2'd1 : 2'd0);
     end

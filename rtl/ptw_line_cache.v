@@ -43,8 +43,8 @@ module ptw_line_cache #(
   output install_valid,
   output [5:0] install_walker,
   output [1:0] install_level,
-  output leaf_valid,
-  output [5:0] leaf_walker,
+  output last_line_valid,
+  output [5:0] last_line_walker,
 
   output cmp_valid,
   output [5:0] cmp_walker,
@@ -378,8 +378,9 @@ module ptw_line_cache #(
   assign consume_level = l4_level;
   assign consume_all = walk_fault;
 
-  assign leaf_valid = l4_valid && leaf;
-  assign leaf_walker = l4_walker;
+  // a walk that consumes its leaf line or faults takes no merge decided in this cycle
+  assign last_line_valid = l4_valid && needs_completion;
+  assign last_line_walker = l4_walker;
 
   assign cmp_valid = complete_valid;
   assign cmp_walker = l4_walker;
