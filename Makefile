@@ -14,7 +14,7 @@ CELL_LIBS := $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.g
 	$(ASAP7_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(ASAP7_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 MACRO_LIBS := $(foreach name,fakeram_256x128 fakeram7_64x256 fakeram_256x64 fakeram7_256x34,$(ASAP7_LIB)/$(name).lib)
 
-.PHONY: macros synth floorplan scan place repair detail image flow sizing ci-flow setup-check equivalence early check-floorplan check-placed check-cases model clean-flow
+.PHONY: bench ci macros synth floorplan scan place repair detail image flow sizing ci-flow setup-check equivalence early check-floorplan check-placed check-cases model clean-flow
 
 # synthesis
 synth: $(BUILD)/synth/ptw.v
@@ -113,6 +113,14 @@ check-cases: $(BUILD)/place/ptw.odb
 
 model:
 	$(MAKE) -C model
+
+# the testbench on the RTL, as the sign-off command runs it
+bench:
+	signoff run signoff/ptw.toml --only design,bench --out $(BUILD)/signoff/bench
+
+# the checks of every landing
+ci:
+	bash scripts/ci.sh
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/place $(BUILD)/repair $(BUILD)/detail $(BUILD)/equivalence
