@@ -632,12 +632,13 @@ testbench must accept both.
      - The walk allocated for the first is compared with the second, so the
        second merges or follows.
    * - a miss on a line being fetched (deepest match at level 0, 1 or 2)
-     - The miss gets a walker that follows the fetching walk and issues no
-       lookup until that walk's install of the line completes or is dropped, or
-       the walk faults, aborts or ends. It then finds the line in the cache, and
-       reads it again only if the install was dropped or the line has since
-       left the cache. A miss that matches several walks follows the deepest
-       match, and the lowest walker index among equals.
+     - The miss gets a walker that follows the fetching walk and looks up no
+       line that it shares with that walk until that walk's install of the line
+       completes or is dropped, or the walk faults, aborts or ends. It then
+       finds the line in the cache, and reads it again only if the install was
+       dropped or the line has since left the cache. A miss that matches several
+       walks follows the deepest match, and the lowest walker index among
+       equals.
    * - a miss that would follow a walk in the cycle that walk releases its
        followers
      - The new follower is released in the next cycle.

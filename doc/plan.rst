@@ -135,13 +135,17 @@ that match at the same level the lowest walker index is taken.
      - a free walker is allocated and starts at L0
 
 A walker allocated in cycle *c* is compared from cycle *c* + 1 on. A follower
-issues no lookup until it is released and then starts at L0, where it finds the
-shared lines in the cache. The leader releases its followers when its install
-of the shared line completes or is dropped (at once, if it consumed that line
-from a hit), and at once when it faults, aborts or ends. The link is cleared on
-release. A follower allocated in the cycle in which its leader releases is
-released in the next cycle. A walk accepts merges until the cycle in which its
-leaf line is consumed.
+starts at L0 and looks up each level that it shares with its leader only after
+the leader has consumed that level's line, so it finds the shared lines in the
+cache. The leader has consumed a line when its install completes or is dropped,
+or at once if the line came from a hit. Levels that the leader had passed at
+allocation count as consumed. The leader releases its followers entirely when
+it faults, aborts or ends, and the link is cleared then, and also when the
+follower is aborted. Past the followed level the follower walks on its own. An
+event of the leader in the cycle in which a follower is allocated counts for
+that follower. A walk accepts merges decided before the cycle in which it
+consumes its leaf line or faults, because the reply unit may start to drain its
+list in the next cycle.
 
 The skid buffer stops accepting (``miss_ready`` low) while the head miss cannot
 be decided: no free walker for an allocation, no room in the miss buffer for a
@@ -169,10 +173,20 @@ Lookup
      - entry selected and the walker updated
 
 Lookups own the tag SRAM. Hits do not write it. Each consumed line takes one
-data SRAM access, the read of a hit or the write of a fill, and fills have
-priority. A lookup that loses the data SRAMs to a fill in its L2 cycle repeats
-from L0 with a new tag and valid check, because the fill may have replaced the
-line that it matched.
+data SRAM access, the read of a hit or the write of a fill, and one L4 cycle.
+Hits have priority, so that a lookup is made once: the head beat of the R skid
+buffer waits for a cycle in which no hit reads the data SRAMs. A fill that has
+waited 15 cycles takes the data SRAMs, and the hit that loses them in its L2
+cycle repeats from L0 with a new tag and valid check, because the fill may have
+replaced the line that it matched.
+
+A leaf line, or a line that returned a bus error, is consumed only with room
+for its completion. The room counted is the free slots of the completion queue
+less the completions already in L3 and L4, so such a completion is never
+refused at L4. A leaf hit without room repeats from L0, and a beat without room
+waits in the R skid buffer. A walk that finds a not-present entry above the leaf
+completes only into room that nothing in flight holds, and otherwise repeats its
+lookup.
 
 On a miss the victim is the way named by the row's round-robin pointer, skipping
 ways already reserved. The reservation is a flip-flop per line and keeps two
@@ -184,10 +198,11 @@ Fetch and fill
 
 A walk that misses issues a single-beat 64-byte read with ARID = {generation,
 walker}. Each walker has at most one read outstanding. The R skid buffer takes a
-beat in every cycle in which it has room. In the fill cycle the walker consumes
-its entry from the beat, the data SRAMs are written at the reserved way, and the
-valid flip-flop of that way is cleared, together with the filter valid bit that
-the way's line names. The line then waits in the install buffer. A fill without
+beat in every cycle in which it has room, and its head beat is filled as
+described in Lookup. In the fill cycle the walker consumes its entry from the
+beat, the data SRAMs are written at the reserved way, and the valid flip-flop of
+that way is cleared, together with the filter valid bit that the way's line
+names. The line then waits in the install buffer. A fill without
 a reservation, or one that finds the install buffer full, writes no SRAM and is
 not installed, and any way it reserved is released. A line that returned a bus
 error is consumed as a fault and is not installed.
@@ -268,14 +283,14 @@ Reply
 -----
 
 When the leaf line is consumed, its eight entries and the walk's own miss go to
-the completion queue. The reply unit sends the walk's own reply, then reads the
-walk's list one entry per cycle and sends each merged miss the entry that its
-VPN[2:0] selects, with status computed from its own access. The walker stays
-allocated until its list is drained, so that a snoop to any of its lines
-restarts it with the undrained part of its list. A restarted walk whose own
-reply was already loaded does not send it again. Merges write the bank that the
-drain is not reading. When only that bank has room, the merge takes it and the
-drain waits a cycle.
+the completion queue, which holds four walks. The reply unit sends the walk's
+own reply, then reads the walk's list one entry per cycle and sends each merged
+miss the entry that its VPN[2:0] selects, with status computed from its own
+access. The walker stays allocated until its list is drained, so that a snoop
+to any of its lines restarts it with the undrained part of its list. A
+restarted walk whose own reply was already loaded does not send it again.
+Merges write the bank that the drain is not reading. When only that bank has
+room, the merge takes it and the drain waits a cycle.
 
 Registers and BIST
 ------------------

@@ -183,6 +183,7 @@ module ptw #(
   wire alloc_follow;
   wire [5:0] alloc_leader;
   wire [1:0] alloc_follow_level;
+  wire [1:0] alloc_leader_level;
   wire last_line_valid;
   wire [5:0] last_line_walker;
   wire intake_idle;
@@ -220,6 +221,7 @@ module ptw #(
     .alloc_follow(alloc_follow),
     .alloc_leader(alloc_leader),
     .alloc_follow_level(alloc_follow_level),
+    .alloc_leader_level(alloc_leader_level),
     .idle(intake_idle)
   );
 
@@ -258,6 +260,7 @@ module ptw #(
   wire [3:0] cmp_fault;
   wire [8*37-1:0] cmp_entries;
   wire cmp_ready;
+  wire [2:0] cmp_free;
   wire install_room;
   wire cache_idle;
 
@@ -265,7 +268,9 @@ module ptw #(
   wire [W-1:0] ar_grant;
   wire beat_valid;
   wire [5:0] beat_walker;
-  wire fill_busy;
+  wire fill_request;
+  wire fill_needs_credit;
+  wire fill_hold;
   wire fill_write;
   wire fill_release;
   wire [5:0] fill_set;
@@ -338,6 +343,7 @@ module ptw #(
     .alloc_follow(alloc_follow),
     .alloc_leader(alloc_leader),
     .alloc_follow_level(alloc_follow_level),
+    .alloc_leader_level(alloc_leader_level),
     .lookup_grant(lookup_grant),
     .reload_valid(reload_valid),
     .reload_walker(reload_walker),
@@ -450,7 +456,10 @@ module ptw #(
     .cmp_fault(cmp_fault),
     .cmp_entries(cmp_entries),
     .cmp_ready(cmp_ready),
-    .fill_busy(fill_busy),
+    .cmp_free(cmp_free),
+    .fill_request(fill_request),
+    .fill_needs_credit(fill_needs_credit),
+    .fill_hold(fill_hold),
     .fill_write(fill_write),
     .fill_release(fill_release),
     .fill_set(fill_set),
@@ -527,7 +536,9 @@ module ptw #(
     .m_axi_rlast(m_axi_rlast),
     .beat_valid(beat_valid),
     .beat_walker(beat_walker),
-    .fill_busy(fill_busy),
+    .fill_request(fill_request),
+    .fill_needs_credit(fill_needs_credit),
+    .fill_hold(fill_hold),
     .fill_write(fill_write),
     .fill_release(fill_release),
     .fill_set(fill_set),
@@ -636,6 +647,7 @@ module ptw #(
     .cmp_fault(cmp_fault),
     .cmp_entries(cmp_entries),
     .cmp_ready(cmp_ready),
+    .cmp_free(cmp_free),
     .own_sent_valid(own_sent_valid),
     .own_sent_walker(own_sent_walker),
     .done_valid(done_valid),

@@ -38,7 +38,9 @@ module ptw_fabric_rd #(
 
   output beat_valid,
   output [5:0] beat_walker,
-  output fill_busy,
+  output fill_request,
+  output fill_needs_credit,
+  input fill_hold,
   output fill_write,
   output fill_release,
   output [5:0] fill_set,
@@ -139,6 +141,7 @@ module ptw_fabric_rd #(
 
   wire push = m_axi_rvalid && m_axi_rready;
   wire head_used = beat_used[read_slot];
+  wire pop = head_used && !fill_hold;
 
   ptw_clock_gate u_slot0_gate (
     .clk(clk),
@@ -168,7 +171,7 @@ module ptw_fabric_rd #(
 
   always @(*) begin
     beat_used_next = beat_used;
-    if (head_used) begin
+    if (pop) begin
       beat_used_next[read_slot] = 1'b0;
     end
     if (push) begin
@@ -185,12 +188,12 @@ module ptw_fabric_rd #(
     end else begin
       beat_used <= beat_used_next;
       write_slot <= write_slot ^ push;
-      read_slot <= read_slot ^ head_used;
+      read_slot <= read_slot ^ pop;
       m_axi_rready <= !(&beat_used_next);
     end
   end
 
-  // fill: the head beat is taken every cycle
+  // fill: the head beat is taken unless the cache holds it for the data macros or the completion queue
   wire [511:0] head_data = read_slot ? slot1_data : slot0_data;
   wire [7:0] head_id = read_slot ? slot1_id : slot0_id;
   wire [5:0] head_walker = head_id[5:0];
@@ -220,16 +223,18 @@ module ptw_fabric_rd #(
   end
 
   wire beat_current = head_used && head_id[7:6] == generation && owner_waiting;
-  wire consume = beat_current && !owner_discard;
   wire bus_error = read_slot ? slot1_error : slot0_error;
   wire cached = owner_place[8];
+  wire beat_taken = beat_current && !fill_hold;
+  wire consume = beat_taken && !owner_discard;
   wire install = consume && cached && !bus_error && install_room;
 
-  assign beat_valid = beat_current;
+  assign fill_request = beat_current && !owner_discard;
+  assign fill_needs_credit = owner_level == 2'd3 || bus_error;
+  assign beat_valid = beat_taken;
   assign beat_walker = head_walker;
-  assign fill_busy = head_used;
   assign fill_write = install;
-  assign fill_release = beat_current && cached && !install;
+  assign fill_release = beat_taken && cached && !install;
   assign fill_set = owner_place[5:0];
   assign fill_way = owner_place[7:6];
   assign fill_data = head_data;

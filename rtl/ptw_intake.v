@@ -35,6 +35,7 @@ module ptw_intake #(
   output reg alloc_follow,
   output reg [5:0] alloc_leader,
   output reg [1:0] alloc_follow_level,
+  output reg [1:0] alloc_leader_level,
 
   output idle
 );
@@ -140,15 +141,18 @@ module ptw_intake #(
   reg [5:0] merge_index;
   reg [5:0] follow_index;
   reg [1:0] follow_index_depth;
+  reg [1:0] follow_index_level;
 
   always @(*) begin
     merge_index = 6'd0;
     follow_index = 6'd0;
     follow_index_depth = 2'd0;
+    follow_index_level = 2'd0;
     for (w = 0; w < WALKERS; w = w + 1) begin
       merge_index = merge_index | ({6{merge_first[w]}} & w[5:0]);
       follow_index = follow_index | ({6{follow_first[w]}} & w[5:0]);
       follow_index_depth = follow_index_depth | ({2{follow_first[w]}} & follow_depth[2*w +: 2]);
+      follow_index_level = follow_index_level | ({2{follow_first[w]}} & walker_level[2*w +: 2]);
     end
   end
 
@@ -235,6 +239,7 @@ module ptw_intake #(
       alloc_follow <= any_follow;
       alloc_leader <= follow_found ? follow_index : alloc_walker;
       alloc_follow_level <= follow_found ? follow_index_depth : pending_depth;
+      alloc_leader_level <= follow_found ? follow_index_level : 2'd0;
     end
   end
 

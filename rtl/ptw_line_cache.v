@@ -55,8 +55,11 @@ module ptw_line_cache #(
   output [3:0] cmp_fault,
   output [8*37-1:0] cmp_entries,
   input cmp_ready,
+  input [2:0] cmp_free,
 
-  input fill_busy,
+  input fill_request,
+  input fill_needs_credit,
+  output fill_hold,
   input fill_write,
   input fill_release,
   input [5:0] fill_set,
@@ -228,7 +231,11 @@ module ptw_line_cache #(
   wire l2_hit = |hit_ways;
   wire [1:0] hit_way = {hit_ways[3] | hit_ways[2], hit_ways[3] | hit_ways[1]};
   wire l2_go = l2_valid && !abort_wide[l2_walker];
-  wire data_read = l2_valid && l2_hit && !fill_busy;
+  wire commit_ok;
+  wire fill_forced;
+
+  // hits go first on the data macros, and a leaf line is read only with room for its completion
+  wire data_read = l2_valid && l2_hit && !fill_forced && (l2_level != 2'd3 || commit_ok);
 
   // victim from the row pointer, skipping reserved ways
   wire [3:0] free_ways = ~l2_reserved_ways;
@@ -253,13 +260,30 @@ module ptw_line_cache #(
   assign miss_way = victim_way;
   assign miss_cached = victim_found;
 
-  // a hit that loses the data macros to a fill repeats its lookup from L0
-  assign lookup_retry_valid = l2_go && l2_hit && fill_busy;
+  // a hit that does not read the data macros repeats its lookup from L0
+  assign lookup_retry_valid = l2_go && l2_hit && !data_read;
   assign lookup_retry_walker = l2_walker;
 
-  // data macros: fill writes go first, and a fill cycle never reads
+  // fill arbitration: the head beat waits in the R skid buffer while a hit reads, and takes the data
+  // macros from the hits after fifteen cycles of waiting, so that a run of hits cannot starve it
+  reg [3:0] fill_wait;
+  wire fill_credit = !fill_needs_credit || commit_ok;
+  wire fill_go = fill_request && fill_credit && !data_read;
+
+  assign fill_forced = fill_request && fill_credit && (&fill_wait);
+  assign fill_hold = fill_request && !fill_go;
+
+  always @(posedge clk) begin
+    if (reset || !fill_request || fill_go) begin
+      fill_wait <= 4'd0;
+    end else if (fill_credit) begin
+      fill_wait <= fill_wait + 4'd1;
+    end
+  end
+
+  // data macros: a fill cycle never reads
   wire data_ce = fill_write || data_read;
-  wire [7:0] data_address = fill_busy ? {fill_set, fill_way} : {l2_set, hit_way};
+  wire [7:0] data_address = data_read ? {l2_set, hit_way} : {fill_set, fill_way};
   wire [511:0] data_row;
   wire [3:0] data_fail;
 
@@ -367,9 +391,19 @@ module ptw_line_cache #(
   assign advance_valid = l4_go && !needs_completion;
   assign advance_walker = l4_walker;
   assign advance_base = next_base;
-  assign complete_valid = l4_go && needs_completion && cmp_ready;
+  // completion room: leaf lines and bus errors hold room from their hit or fill on, so they are
+  // never refused here, and a fault found at L4 takes only room that nothing in flight holds
+  wire l3_credit = (l3_valid && l3_level == 2'd3) || (fill_slot_valid && (fill_slot_level == 2'd3 || fill_slot_error));
+  wire l4_credit = l4_valid && (leaf || l4_error);
+  wire found_fault = l4_valid && !leaf && !l4_error && !present;
+  wire found_fault_room = cmp_free > {2'd0, l3_credit};
+  wire [2:0] room_held = {2'd0, l3_credit} + {2'd0, l4_credit} + {2'd0, found_fault && found_fault_room};
+  wire completion_room = cmp_ready && (leaf || l4_error || found_fault_room);
+
+  assign commit_ok = cmp_free > room_held;
+  assign complete_valid = l4_go && needs_completion && completion_room;
   assign complete_walker = l4_walker;
-  assign consume_retry_valid = l4_go && needs_completion && !cmp_ready;
+  assign consume_retry_valid = l4_go && needs_completion && !completion_room;
   assign consume_retry_walker = l4_walker;
 
   // followers wait for a fetched line until its install ends

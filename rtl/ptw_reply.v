@@ -13,6 +13,7 @@ module ptw_reply #(
     input  wire [3:0]         cmp_fault,
     input  wire [8*37-1:0]    cmp_entries,
     output reg                cmp_ready,
+    output reg  [2:0]         cmp_free,
 
     output reg                own_sent_valid,
     output wire [5:0]         own_sent_walker,
@@ -52,19 +53,23 @@ module ptw_reply #(
     localparam DONE = 124;
     localparam ITEM = 125;
 
+    localparam SLOTS = 4;
+
     wire [63:0] abort_all = {{(64-WALKERS){1'b0}}, abort};
 
-    // completion slots
-    reg  [1:0]      slot_valid;
-    reg  [5:0]      slot_walker [0:1];
-    reg  [1:0]      slot_own;
-    reg  [19:0]     slot_tag [0:1];
-    reg  [3:0]      slot_access [0:1];
-    reg  [35:0]     slot_vpn [0:1];
-    reg  [3:0]      slot_fault [0:1];
-    reg  [8*37-1:0] slot_entries [0:1];
+    // completion slots, a ring drained from current
+    reg  [SLOTS-1:0] slot_valid;
+    reg  [5:0]       slot_walker [0:SLOTS-1];
+    reg  [SLOTS-1:0] slot_own;
+    reg  [19:0]      slot_tag [0:SLOTS-1];
+    reg  [3:0]       slot_access [0:SLOTS-1];
+    reg  [35:0]      slot_vpn [0:SLOTS-1];
+    reg  [3:0]       slot_fault [0:SLOTS-1];
+    reg  [8*37-1:0]  slot_entries [0:SLOTS-1];
 
-    reg  current;
+    reg  [1:0] current;
+    reg  [1:0] tail;
+    reg  [2:0] used;
     reg  started;
     reg  inflight;
     reg  [8:0] inflight_index;
@@ -75,9 +80,14 @@ module ptw_reply #(
     reg  [1:0]      hold_valid;
     reg  [ITEM-1:0] hold [0:1];
 
-    wire [1:0] slot_abort;
-    assign slot_abort[0] = slot_valid[0] & abort_all[slot_walker[0]];
-    assign slot_abort[1] = slot_valid[1] & abort_all[slot_walker[1]];
+    wire [SLOTS-1:0] slot_abort;
+
+    genvar k;
+    generate
+        for (k = 0; k < SLOTS; k = k + 1) begin : g_slot_abort
+            assign slot_abort[k] = slot_valid[k] & abort_all[slot_walker[k]];
+        end
+    endgenerate
 
     wire active = slot_valid[current];
     wire abort_current = slot_abort[current];
@@ -265,24 +275,32 @@ module ptw_reply #(
         end
     end
 
-    // completion slots
-    wire       accept = cmp_valid & cmp_ready;
-    wire       accept_slot = slot_valid[current] ? ~current : current;
-    wire [1:0] accept_mask = (accept & ~abort_all[cmp_walker]) ? (2'b01 << accept_slot) : 2'b00;
-    wire [1:0] release_mask = release_current ? (2'b01 << current) : 2'b00;
-    wire [1:0] slot_valid_next = (slot_valid & ~slot_abort & ~release_mask) | accept_mask;
+    // completion slots: an aborted slot stays a hole until current passes it
+    wire             accept = cmp_valid & cmp_ready;
+    wire             store = accept & ~abort_all[cmp_walker];
+    wire [SLOTS-1:0] accept_mask = store ? ({{(SLOTS-1){1'b0}}, 1'b1} << tail) : {SLOTS{1'b0}};
+    wire [SLOTS-1:0] release_mask = release_current ? ({{(SLOTS-1){1'b0}}, 1'b1} << current) : {SLOTS{1'b0}};
+    wire [SLOTS-1:0] slot_valid_next = (slot_valid & ~slot_abort & ~release_mask) | accept_mask;
+    wire             head_advance = (used != 3'd0) & ~slot_valid_next[current];
+    wire [2:0]       used_next = used + {2'd0, store} - {2'd0, head_advance};
 
     always @(posedge clk) begin
         if (reset) begin
-            slot_valid <= 2'b00;
-            current <= 1'b0;
+            slot_valid <= {SLOTS{1'b0}};
+            current <= 2'd0;
+            tail <= 2'd0;
+            used <= 3'd0;
             started <= 1'b0;
             cmp_ready <= 1'b0;
+            cmp_free <= 3'd0;
         end else begin
             slot_valid <= slot_valid_next;
-            current <= slot_valid_next[current] ? current : ~current;
+            current <= current + {1'b0, head_advance};
+            tail <= tail + {1'b0, store};
+            used <= used_next;
             started <= slot_valid_next[current] & (started | start);
-            cmp_ready <= ~&slot_valid_next;
+            cmp_ready <= used_next != SLOTS;
+            cmp_free <= SLOTS - used_next;
         end
     end
 
@@ -290,14 +308,14 @@ module ptw_reply #(
     wire whole_fault = cmp_fault[3] | (cmp_fault[2] & ~&cmp_fault[1:0]);
 
     always @(posedge clk) begin
-        if (accept) begin
-            slot_walker[accept_slot] <= cmp_walker;
-            slot_own[accept_slot] <= cmp_own_pending;
-            slot_tag[accept_slot] <= cmp_tag;
-            slot_access[accept_slot] <= cmp_access;
-            slot_vpn[accept_slot] <= cmp_vpn;
-            slot_fault[accept_slot] <= whole_fault ? cmp_fault : 4'h0;
-            slot_entries[accept_slot] <= cmp_entries;
+        if (store) begin
+            slot_walker[tail] <= cmp_walker;
+            slot_own[tail] <= cmp_own_pending;
+            slot_tag[tail] <= cmp_tag;
+            slot_access[tail] <= cmp_access;
+            slot_vpn[tail] <= cmp_vpn;
+            slot_fault[tail] <= whole_fault ? cmp_fault : 4'h0;
+            slot_entries[tail] <= cmp_entries;
         end
     end
 

@@ -15,6 +15,7 @@ module ptw_walker #(
   input alloc_follow,
   input [5:0] alloc_leader,
   input [1:0] alloc_follow_level,
+  input [1:0] alloc_leader_level,
 
   input lookup_grant,
   input reload_valid,
@@ -93,6 +94,8 @@ module ptw_walker #(
   reg own_reply_pending;
   reg [5:0] leader;
   reg [1:0] follow_level;
+  reg linked;
+  reg [2:0] leader_ready;
 
   reg [3:0] walk_context;
   reg [35:0] walk_vpn;
@@ -116,12 +119,26 @@ module ptw_walker #(
   wire consume_here = advance_here || complete_here;
   wire abort_here = abort && state != IDLE && !done_here;
 
-  // leader release, checked against a link being set up as well
+  // leader progress, checked against a link being set up as well: a follower looks up a level that it
+  // shares with its leader only once the leader has consumed that level's line, and walks on alone past it
   wire [5:0] link_leader = alloc_here ? alloc_leader : leader;
   wire [1:0] link_level = alloc_here ? alloc_follow_level : follow_level;
-  wire consumed_by_leader = release_valid && release_walker == link_leader && (release_all || release_level == link_level);
-  wire installed_by_leader = install_done_valid && install_done_walker == link_leader && install_done_level == link_level;
-  wire released = consumed_by_leader || installed_by_leader || abort_last[link_leader];
+  wire leader_event = release_valid && release_walker == link_leader;
+  wire leader_install = install_done_valid && install_done_walker == link_leader;
+  wire leader_gone = (leader_event && release_all) || abort_last[link_leader];
+  wire [2:0] initial_ready = {alloc_leader_level == 2'd3, alloc_leader_level[1], alloc_leader_level != 2'd0};
+  wire [2:0] ready_event;
+
+  assign ready_event[0] = (leader_event && release_level == 2'd0) || (leader_install && install_done_level == 2'd0);
+  assign ready_event[1] = (leader_event && release_level == 2'd1) || (leader_install && install_done_level == 2'd1);
+  assign ready_event[2] = (leader_event && release_level == 2'd2) || (leader_install && install_done_level == 2'd2);
+
+  wire [3:0] ready_now = {1'b1, (alloc_here ? initial_ready : leader_ready) | ready_event};
+  wire linked_now = (alloc_here ? alloc_follow : linked) && !leader_gone;
+  wire [1:0] start_level = alloc_here ? 2'd0 : walk_level;
+  wire [1:0] next_level = walk_level + 2'd1;
+  wire start_free = !linked_now || start_level > link_level || ready_now[start_level];
+  wire next_free = !linked_now || next_level > link_level || ready_now[next_level];
 
   // current line
   reg [8:0] level_index;
@@ -146,13 +163,13 @@ module ptw_walker #(
     end else if (done_here) begin
       state <= IDLE;
     end else if (alloc_here) begin
-      state <= alloc_follow && !released ? FOLLOW : REQUEST;
+      state <= start_free ? REQUEST : FOLLOW;
     end else if (restart) begin
       state <= RELOAD;
     end else begin
       case (state)
         FOLLOW: begin
-          if (released) begin
+          if (start_free) begin
             state <= REQUEST;
           end
         end
@@ -167,8 +184,10 @@ module ptw_walker #(
           end
         end
         LOOKUP: begin
-          if (reload_here || retry_here || advance_here) begin
+          if (reload_here || retry_here) begin
             state <= REQUEST;
+          end else if (advance_here) begin
+            state <= next_free ? REQUEST : FOLLOW;
           end else if (miss_here) begin
             state <= FETCH;
           end else if (complete_here) begin
@@ -203,7 +222,14 @@ module ptw_walker #(
       own_reply_pending <= 1'b1;
       leader <= alloc_leader;
       follow_level <= alloc_follow_level;
+      linked <= alloc_follow && !leader_gone;
+      leader_ready <= initial_ready | ready_event;
     end else begin
+      if (restart || discard_ends || leader_gone) begin
+        linked <= 1'b0;
+      end
+      leader_ready <= leader_ready | ready_event;
+
       if (discard_ends) begin
         discard_read <= 1'b0;
       end else if (abort_here && !beat_here && (state == FETCH || state == WAIT)) begin

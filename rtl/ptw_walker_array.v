@@ -15,6 +15,7 @@ module ptw_walker_array #(
   input alloc_follow,
   input [5:0] alloc_leader,
   input [1:0] alloc_follow_level,
+  input [1:0] alloc_leader_level,
 
   input [WALKERS-1:0] lookup_grant,
   input reload_valid,
@@ -149,6 +150,7 @@ module ptw_walker_array #(
         .alloc_follow(alloc_follow),
         .alloc_leader(alloc_leader),
         .alloc_follow_level(alloc_follow_level),
+        .alloc_leader_level(alloc_leader_level),
         .lookup_grant(lookup_grant[w]),
         .reload_valid(reload_valid),
         .reload_walker(reload_walker),
