@@ -476,10 +476,10 @@ Registers
 The APB slave has no ``pprot`` or ``pstrb``, and a write writes the whole
 register. ``apb_pready`` is low in the access phase while the request crosses
 to the ``clk`` domain and back, and is high for the one cycle in which the
-access ends. With ``clk`` at its
-functional period, ``apb_pready`` rises within 6 ``pclk`` cycles of the first
-cycle of the access phase. ``apb_prdata`` is valid with ``apb_pready`` on a
-read, and 0 otherwise.
+access ends. With ``clk`` at its functional period, ``apb_pready`` rises within
+6 ``pclk`` cycles of the first cycle of the access phase, or within 10 for an
+access that starts in the first 6 ``pclk`` cycles after ``rst_n`` rises.
+``apb_prdata`` is valid with ``apb_pready`` on a read, and 0 otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -708,9 +708,9 @@ testbench must accept both.
        effect. An access pending when the core reset starts ends with
        ``apb_pslverr`` = 1, unless its acknowledge had already left the core,
        in which case it ends normally. After the reset each register holds its
-       reset value in both cases. With a core reset shorter than 4 ``pclk``
-       cycles, an access made during it may instead end normally after the
-       release.
+       reset value in both cases. An access whose access phase starts fewer
+       than 8 ``pclk`` cycles before ``rst_n`` rises may instead be carried
+       out after the release and end normally.
    * - an APB access during an APB reset
      - ``apb_pready`` stays low and the access is abandoned. A write already
        passed to the core takes effect or not (a ``ROOT`` write that takes
@@ -781,8 +781,9 @@ the logic behind it is in reset.
      - high, beats of reads made before the reset are taken and dropped
    * - APB
      - accesses end with ``apb_pslverr`` = 1
-     - an access whose access phase starts 4 or more ``pclk`` cycles after
-       ``rst_n`` rises ends normally
+     - an access whose access phase starts in any ``pclk`` cycle after
+       ``rst_n`` rises ends normally, if the core reset lasted 3 ``pclk``
+       cycles or more
    * - registers
      - reset values
      - reset values
@@ -792,7 +793,8 @@ queues and BIST state. The readies fall in the cycle in which ``rst_n`` falls,
 because they are gated by the reset synchronizer's output.
 
 With ``presetn`` low and ``rst_n`` high, ``apb_pready``, ``apb_pslverr`` and
-``apb_prdata`` are 0 and the APB inputs are ignored. The ``clk`` ports and the
+``apb_prdata`` are 0 from the first rising edge of ``pclk`` after ``presetn``
+falls, and the APB inputs are ignored. The ``clk`` ports and the
 registers are unaffected. An access may start in the first ``pclk`` cycle after
 the APB reset ends and completes normally.
 

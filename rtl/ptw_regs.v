@@ -38,6 +38,7 @@ module ptw_regs #(
   reg request;
   reg ready;
   reg core_reset_last;
+  reg [2:0] settle;
   reg [11:0] hold_addr;
   reg hold_write;
   reg [31:0] hold_wdata;
@@ -85,9 +86,10 @@ module ptw_regs #(
   );
 
   wire start = apb_psel && apb_penable && !ready;
+  wire settled = &settle;
 
-  // APB slave
-  assign apb_pready = ready && presetn;
+  // APB slave; pready comes straight from its flip-flop, which the APB reset clears at the next edge
+  assign apb_pready = ready;
 
   always @(posedge pclk) begin
     ready <= 1'b0;
@@ -96,6 +98,7 @@ module ptw_regs #(
       request <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= 32'd0;
+      settle <= 3'd0;
     end else if (request) begin
       if (core_reset_seen) begin
         request <= 1'b0;
@@ -109,13 +112,20 @@ module ptw_regs #(
         apb_prdata <= core_rdata;
       end
     end else if (start) begin
-      if (core_reset_seen) begin
+      // the core-reset status lags a released reset by up to six pclk cycles, so an access that finds it
+      // set waits eight cycles for it to clear before ending with pslverr
+      if (core_reset_seen && settled) begin
         ready <= 1'b1;
         apb_pslverr <= 1'b1;
         apb_prdata <= 32'd0;
-      end else if (!acknowledge_seen && !core_reset_last) begin
+      end else if (!core_reset_seen && !core_reset_last && !acknowledge_seen) begin
         request <= 1'b1;
       end
+      if (!settled) begin
+        settle <= settle + 3'd1;
+      end
+    end else begin
+      settle <= 3'd0;
     end
   end
 
