@@ -7,6 +7,7 @@
     "rtl/ptw_fabric_rd.v",
     "rtl/ptw_first_one.v",
     "rtl/ptw_free_search.v",
+    "rtl/ptw_generation.v",
     "rtl/ptw_intake.v",
     "rtl/ptw_line_cache.v",
     "rtl/ptw_mbist.v",

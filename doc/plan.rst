@@ -313,7 +313,10 @@ that need no reset have none. A core reset alone clears walks, cache and filter
 valid bits, miss lists, queues and registers. It keeps the acks of accepted
 snoops, holds a presented AR until accepted, and advances the ARID generation
 (flip-flops without reset) at its release, so that beats of older reads are
-accepted and dropped. An APB reset alone returns the APB slave and its side of
+accepted and dropped. The generation counter is a module of its own
+(``ptw_generation``, instance ``u_generation`` in the fabric read unit), so that
+a four-state simulation can start it from a random two-state value, as silicon
+powers up with some value. An APB reset alone returns the APB slave and its side of
 the handshake to idle. Port behaviour in each reset is given in Loure-PTW
 interface, section Resets.
 

@@ -63,16 +63,14 @@ module ptw_fabric_rd #(
   integer w;
   integer k;
 
-  // generation: no reset, so reads from before a core reset stay recognizable
-  reg reset_last;
-  reg [1:0] generation;
+  // ARID generation
+  wire [1:0] generation;
 
-  always @(posedge clk) begin
-    reset_last <= reset;
-    if (reset_last && !reset) begin
-      generation <= generation + 2'd1;
-    end
-  end
+  ptw_generation u_generation (
+    .clk(clk),
+    .reset(reset),
+    .generation(generation)
+  );
 
   // AR arbiter
   wire [WALKERS-1:0] grant;
