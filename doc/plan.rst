@@ -221,8 +221,8 @@ order.
 #. The filter entry (PA[43:14] and the cache way) is written in filter set
    PA[13:6], in a cycle in which no snoop reads that way's SRAM, and only while
    no snoop holds that filter set in S1, S2 or S3. An invalid filter way is
-   taken first. In a full set one way is evicted, and the cache valid bit of the
-   line it names is cleared.
+   taken first. In a full set the way written less recently is evicted, and the
+   cache valid bit of the line it names is cleared.
 #. The cache valid bit and the filter valid bit are set together, last.
 
 A snoop to the line cancels the install at any step (see Snoop), and a

@@ -112,6 +112,7 @@ module ptw_line_cache #(
   reg [255:0] way_reserved;
   reg [2:0] filter_link [0:255];
   reg [511:0] filter_valid;
+  reg [255:0] filter_recent;
 
   // L0: pick one requesting walker
   wire [WALKERS-1:0] grant;
@@ -479,7 +480,7 @@ module ptw_line_cache #(
   reg [3:0] evict_ways;
   wire [1:0] head_filter_valid = filter_valid[2*head_filter_set +: 2];
   wire head_filter_full = &head_filter_valid;
-  wire head_filter_way = !head_filter_valid[0] ? 1'b0 : (!head_filter_valid[1] ? 1'b1 : head_line[8]);
+  wire head_filter_way = !head_filter_valid[0] ? 1'b0 : (!head_filter_valid[1] ? 1'b1 : !filter_recent[head_filter_set]);
 
   always @(*) begin
     for (k = 0; k < 4; k = k + 1) begin
@@ -690,6 +691,15 @@ module ptw_line_cache #(
   always @(posedge clk) begin
     if (install_write) begin
       filter_link[head_place] <= {head_line[7:6], head_filter_way};
+    end
+  end
+
+  // a full filter set evicts the way written less recently
+  always @(posedge clk) begin
+    if (reset || bist_end) begin
+      filter_recent <= 256'd0;
+    end else if (install_write) begin
+      filter_recent[head_filter_set] <= head_filter_way;
     end
   end
 
