@@ -138,10 +138,11 @@ A walker allocated in cycle *c* is compared from cycle *c* + 1 on. A follower
 starts at L0 and looks up each level that it shares with its leader only after
 the leader has consumed that level's line, so it finds the shared lines in the
 cache. The leader has consumed a line when its install completes or is dropped,
-or at once if the line came from a hit. Levels that the leader had passed at
-allocation count as consumed. The leader releases its followers entirely when
-it faults, aborts or ends, and the link is cleared then, and also when the
-follower is aborted. Past the followed level the follower walks on its own. An
+or at once if the line came from a hit. An install left over from the walker's
+walk before an abort or a new allocation counts for no follower. Levels that the
+leader had passed at allocation count as consumed. The leader releases its
+followers entirely when it faults, aborts or ends, and the link is cleared then,
+and also when the follower is aborted. Past the followed level the follower walks on its own. An
 event of the leader in the cycle in which a follower is allocated counts for
 that follower. A walk accepts merges decided before the cycle in which it
 consumes its leaf line or faults, because the reply unit may start to drain its

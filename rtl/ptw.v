@@ -419,6 +419,8 @@ module ptw #(
     .walker_access(walker_access),
     .walker_own_pending(walker_own_pending),
     .abort(abort),
+    .alloc_valid(alloc_valid),
+    .alloc_walker(alloc_walker),
     .root_table(root_table),
     .lookup_grant(lookup_grant),
     .reload_valid(reload_valid),

@@ -16,6 +16,8 @@ module ptw_line_cache #(
   input [4*WALKERS-1:0] walker_access,
   input [WALKERS-1:0] walker_own_pending,
   input [WALKERS-1:0] abort,
+  input alloc_valid,
+  input [5:0] alloc_walker,
   input [16*32-1:0] root_table,
 
   output [WALKERS-1:0] lookup_grant,
@@ -453,6 +455,7 @@ module ptw_line_cache #(
   reg [1:0] install_age [0:3];
   reg [3:0] install_used;
   reg [3:0] install_cancelled;
+  reg [3:0] install_orphan;
   reg [1:0] install_head;
   reg [1:0] install_tail;
   reg [1:0] install_phase;
@@ -562,6 +565,19 @@ module ptw_line_cache #(
     end
   end
 
+  // an install outlives its walk when the walker is aborted or given a new walk, and then releases no follower
+  always @(posedge clk) begin
+    for (k = 0; k < 4; k = k + 1) begin
+      if (fill_write && install_tail == k[1:0]) begin
+        install_orphan[k] <= 1'b0;
+      end else if ((alloc_valid && alloc_walker == install_walker_q[k]) || abort_wide[install_walker_q[k]]) begin
+        install_orphan[k] <= 1'b1;
+      end
+    end
+  end
+
+  wire head_orphan = install_orphan[install_head] || (alloc_valid && alloc_walker == install_walker) || abort_wide[install_walker];
+
   always @(posedge clk) begin
     if (fill_write) begin
       install_line_q[install_tail] <= fill_line;
@@ -577,7 +593,7 @@ module ptw_line_cache #(
     end
   end
 
-  assign install_valid = install_pop;
+  assign install_valid = install_pop && !head_orphan;
   assign install_walker = install_walker_q[install_head];
   assign install_level = install_level_q[install_head];
 

@@ -125,7 +125,7 @@ module ptw_walker #(
   wire [1:0] link_level = alloc_here ? alloc_follow_level : follow_level;
   wire leader_event = release_valid && release_walker == link_leader;
   wire leader_install = install_done_valid && install_done_walker == link_leader;
-  wire leader_gone = (leader_event && release_all) || abort_last[link_leader];
+  wire leader_gone = (leader_event && release_all) || abort_last[link_leader] || (done_valid && done_walker == link_leader);
   wire [2:0] initial_ready = {alloc_leader_level == 2'd3, alloc_leader_level[1], alloc_leader_level != 2'd0};
   wire [2:0] ready_event;
 
