@@ -6,9 +6,12 @@ The plan was checked by working concrete cases through it: area and pin counts
 against the floorplan, timing budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards. Each fault below was shown with
 a failing case and was fixed in the plan, or is noted where no fix is needed.
-R1 to R10 and m1 to m7 come from the first check, and C1 to C5 from a second
-check of the fixed plan. The cover names the testbench run (``+test=<name>``),
-protocol model or report that shows the fix.
+R1 to R10 and m1 to m7 come from the first check, C1 to C5 from a second
+check of the fixed plan, and A1 to A21 from the same check of later changes to
+the architecture. The cover names the testbench run (``+test=<name>``), the
+protocol model (``make model``), the project's own check (``make four-state``,
+``make scan-shift``) or the report that shows the fix, or states that nothing
+covers it yet.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +33,7 @@ protocol model or report that shows the fix.
        A line that finds no room stays uncached. Way-reserved flip-flops keep
        two fills off one way.
      - ``+test=workload`` (three FIGURE lines), ``+test=virus`` (a line every
-       cycle), ``+test=same_set`` (two fills to one set)
+       cycle), ``+test=basic`` (two fills to one set in adjacent cycles)
    * - R2
      - A snoop every cycle reads both filter SRAMs in S1, which left inserts no
        cycle, and lowering ``snp_ready`` for them breaks the 5-cycle ack.
@@ -48,8 +51,8 @@ protocol model or report that shows the fix.
      - serious
      - Each walker keeps its current line address in full and PA[21:6] of every
        consumed line, and the snoop compares all of them in S1.
-     - ``+test=snoop_sweep`` (store to a line hit at each level, swept over L0
-       to L4)
+     - ``+test=snoop`` (store to a line hit at each level, swept over 15 cycles
+       after the miss is taken)
    * - R4
      - A beat captured in cycle c, with a snoop to its line arriving in c - 2 or
        c - 1, was invalidated in S3, and the fill's late row write then set
@@ -57,8 +60,8 @@ protocol model or report that shows the fix.
      - serious
      - Any snoop to the line cancels its install, fills arriving in S1 to S3
        included, and valid is set last.
-     - pipeline model, ``+test=snoop_sweep`` (snoop from c - 4 to c + 2 around
-       a fill)
+     - pipeline model, ``+test=snoop`` (store from c - 4 to c + 6 around the
+       beat, at each level)
    * - R5
      - A discarded beat never cleared its line's in-flight filter entry, so the
        way was lost, and after about twenty aborts with reads outstanding an
@@ -66,8 +69,9 @@ protocol model or report that shows the fix.
      - serious
      - Lines in flight are no longer in the filter SRAMs, and a discarded beat
        releases its reserved cache way.
-     - message model, ``+test=abort_reads`` (repeated aborts with reads
-       outstanding, then full traffic)
+     - message model, ``+test=abort`` (eight walks aborted 24 times with their
+       reads outstanding, then full traffic and a check that the set still
+       caches)
    * - R6
      - A miss following a walk at L2 waited forever when that walk faulted at L1
        or ended early, and a reused walker index could make two followers wait
@@ -75,8 +79,8 @@ protocol model or report that shows the fix.
      - serious
      - The leader releases its followers when it consumes the shared level,
        faults, aborts or ends, and the link is cleared.
-     - ``+test=followers`` (not-present and bus error at L0, L1 and L2, each
-       with a follower waiting deeper)
+     - ``+test=faults`` (not-present and bus error at each level, each with
+       followers waiting at every deeper level)
    * - R7
      - A walk whose L0, L1 and L2 lines share PA[13:6] (tables in 16 KB-aligned
        frames, VA below 16 MB) filled both ways of one filter set, and its L2
@@ -84,7 +88,8 @@ protocol model or report that shows the fix.
      - serious
      - No walk depends on a filter entry. An install into a full set evicts a
        way and invalidates the line it names, and nothing waits.
-     - ``+test=filter_set`` (VA 0 with 16 KB-aligned tables), pipeline model
+     - ``+test=abort`` (VA 0 and the first 16 MB with 16 KB-aligned tables),
+       pipeline model
    * - R8
      - The walker was freed when the reply unit took its list, so a store to the
        leaf line during a long drain matched nothing, was acked, and the rest of
@@ -93,7 +98,7 @@ protocol model or report that shows the fix.
      - The walker stays allocated until its list is drained, and a snoop to its
        lines restarts it with the undrained part. Only a reply already offered
        may leave after the ack.
-     - ``+test=long_list`` (300 merges, a store to the leaf line mid-drain,
+     - ``+test=snoop`` (300 merges, a store to the leaf line mid-drain,
        ``rsp_ready`` held low)
    * - R9
      - After a core reset alone, a read outstanding at the reset returned with
@@ -103,8 +108,8 @@ protocol model or report that shows the fix.
      - ARID carries a generation from flip-flops without reset, advanced at each
        release, and older beats are dropped. Accepted snoops are acked and an
        offered AR is held through the reset.
-     - ``+test=core_reset`` (every walker's read and four snoops outstanding,
-       then a miss in the first cycle after release)
+     - ``+test=reset`` (five core resets with reads and four snoops
+       outstanding, then a miss, a snoop and an APB read at the release)
    * - R10
      - With ``rsp_ready`` registered, a reply taken at one edge was still driven
        in the next cycle and sent twice, or valid fell every other cycle (500
@@ -137,27 +142,30 @@ protocol model or report that shows the fix.
      - The bank rule blocked merges when only the bank being drained had room.
      - minor
      - The merge takes that bank and the drain waits a cycle.
-     - ``+test=long_list``
+     - not yet covered, because no run fills the miss buffer
    * - m5
      - Evicting a filter way left its line cached with no filter entry.
      - minor
      - Each eviction clears the valid bit of the line it names.
-     - ``+test=filter_set``, message model
+     - ``+test=abort`` (VA 0 case), message model
    * - m6
      - BIST could start with reads, installs or replies pending, and left valid
        bits naming overwritten rows.
      - minor
      - BIST starts only when disabled and idle, and clears all valid bits and
        miss lists at its end.
-     - ``+test=bist`` (start refused while enabled or busy, a planted stuck
-       bit, walks after BIST)
+     - ``+test=basic`` (start refused while enabled), ``+test=bist`` (walks
+       after BIST read their lines again), ``+test=bist_fault`` (a stuck bit in
+       each of the four macro types). A start while BIST runs is not yet
+       covered.
    * - m7
      - An APB access pending at a core reset never completed, or ran after the
        release.
      - minor
      - It ends with ``apb_pslverr`` once the core-reset status reaches the APB
        side, and both sides of the handshake return to idle.
-     - ``+test=core_reset``, ``+test=apb_reset``
+     - ``+test=reset`` (an access pending when a core reset starts, an APB
+       reset in mid-access)
    * - C1
      - Replacing a cached line left its filter entry behind. The stale entry
        named a cache position that a later line took, so a later store could
@@ -166,31 +174,32 @@ protocol model or report that shows the fix.
      - The cache keeps PA[13:12] and the filter way of each line. Whenever a
        cache valid bit is cleared or its way refilled, the filter valid bit it
        names is cleared.
-     - message model, ``+test=same_set`` (refill of a cached line, then stores
-       to the old and the new line)
+     - message model (``FIX_FILTER_CLEAR``), ``+test=snoop`` (refill of a
+       cached line, then stores to the old and the new line)
    * - C2
      - After a root register write, new misses could merge onto walks that
        still used the old root.
      - serious
      - A ``ROOT`` write aborts every walk of that context, draining ones too,
        before the APB access completes. They restart from the new root.
-     - ``+test=root_write`` (write with walks of the context in flight,
-       draining and merging)
+     - ``+test=basic`` (write with walks of the context in flight, and with
+       walks draining under back-pressure)
    * - C3
      - A snoop missed a line whose install finished between its S1 and S3.
      - serious
-     - The cache and filter positions of the install matched in S1 travel to
-       S3, where both valid bits are cleared and the install is cancelled.
-     - pipeline model, ``+test=snoop_sweep`` (snoop one and two cycles before
-       an install completes)
+     - An install does not complete while a snoop to its filter set is in S1
+       to S3, so that snoop finds it in the install buffer in S3 and cancels
+       it.
+     - pipeline model, ``+test=snoop`` (store swept to six cycles after the
+       beat)
    * - C4
      - A cache hit delayed by a fill could read the line that had just replaced
        it.
      - serious
      - A lookup that loses the data SRAMs to a fill repeats from L0 with its tag
        and valid check.
-     - pipeline model, ``+test=same_set`` (hit whose way is refilled in its L2
-       cycle)
+     - pipeline model (``FIX_HIT_REPEAT``), ``+test=snoop`` (fill into the
+       victim way while walks hit the line it holds)
    * - C5
      - Followers released before the shared line was installed fetched it
        again and made duplicate copies.
@@ -198,5 +207,199 @@ protocol model or report that shows the fix.
      - Followers are released only when the leader's install completes or is
        dropped. An install is dropped if the tag row shows the line valid in
        another way.
-     - message model, ``+test=followers`` (followers of a leader whose install
-       is pending, and two contexts sharing tables)
+     - message model, ``+test=basic`` (followers at every level of a leader
+       whose installs are pending). Two contexts sharing tables are not yet
+       covered.
+   * - A1
+     - With fills taking the data SRAMs first, every hit whose L2 cycle met a
+       fill lost its read and repeated its lookup. One line per cycle needs
+       about 95% of tag SRAM cycles to be useful lookups, and the workload run
+       reached 705 lines per 1,000 cycles.
+     - serious
+     - Hits take the data SRAMs first. The head beat waits in the R skid buffer
+       and takes them after 15 cycles of waiting, and the hit it displaces
+       repeats from L0 with a new tag and valid check.
+     - ``+test=workload`` (three FIGURE lines), pipeline model
+       (``FIX_HIT_REPEAT``), ``+test=basic`` (forced fills that displace hits)
+   * - A2
+     - A leaf line consumed while the completion queue was full was refused at
+       L4, and the walker went back to lookup and fetched its leaf line again,
+       599 times in the workload run.
+     - serious
+     - A leaf line or a bus error is consumed only with room, counted as free
+       queue slots less the completions in L3 and L4. A leaf hit without room
+       repeats from L0 and a beat without room waits in the R skid buffer. The
+       queue holds four walks.
+     - ``+test=workload``, ``+test=basic`` (a walk and its full merges read
+       their leaf line once)
+   * - A3
+     - A follower waited until its leader had consumed the deepest shared level
+       and then started at L0, about 20 cycles a walk, which held the workload
+       run near 862 per 1,000 cycles.
+     - serious
+     - A follower looks up each level it shares with its leader as soon as the
+       leader has consumed that level's line (for a fetched line, once its
+       install completes or is dropped), and never before.
+     - ``+test=workload``, ``+test=basic`` (followers at every level and
+       followers of followers, leaf line read once)
+   * - A4
+     - Walker W is aborted, or ends and is given a new walk, while its install
+       of line X waits in the install buffer. A miss follows the new walk of W
+       at X's level, the old install completes and releases it, and the
+       follower looks up and fetches its line before W has read it.
+     - minor
+     - An install of a walker that was aborted or given a new walk since its
+       fill releases no follower. A leader that ends releases its followers at
+       once, so none waits on such an install.
+     - ``+test=abort`` (walks sharing upper levels aborted with reads
+       outstanding), at random timing only
+   * - A5
+     - The filter way to evict was named by PA[14]. With old line X in way 0
+       and line A, just installed by a walk, in way 1, an install of a line
+       with PA[14] = 1 evicts A, and X stays while two lines in use evict each
+       other.
+     - minor
+     - A full filter set evicts the way written less recently.
+     - ``+test=basic`` (two fills to one set, found cached on a second pass),
+       ``+test=abort`` (set still caches after repeated aborts)
+   * - A6
+     - A walk's L0, L1 and L2 lines share PA[13:6] (the case of R7). Evicting
+       the way written less recently removes the line needed next, so every
+       walk in that region fetches all three lines again.
+     - minor
+     - None. Replies stay correct and the reads are bounded. Any eviction
+       choice misses on three lines used in turn in two ways.
+     - ``+test=abort`` (VA 0 case, replies only). The read count is not yet
+       covered.
+   * - A7
+     - An APB access whose access phase starts in the first ``pclk`` cycle after
+       a core reset found the core-reset status still set, because the status
+       clears on the APB side up to six ``pclk`` cycles after the release, and
+       ended with ``apb_pslverr``.
+     - serious
+     - An access that finds the status set waits up to eight ``pclk`` cycles
+       for it to clear, and ends with ``apb_pslverr`` only if it is still set.
+     - ``+test=reset`` (APB read in the first ``pclk`` cycle after each core
+       reset)
+   * - A8
+     - ``apb_pready`` was the AND of its flip-flop and the APB reset state, so
+       the asynchronous assertion of ``presetn`` reached the output without a
+       clocked path.
+     - minor
+     - ``apb_pready`` comes straight from its flip-flop, which the APB reset
+       clears at the next ``pclk`` edge.
+     - ``+test=reset`` (``apb_pready`` low in the APB reset)
+   * - A9
+     - Walker 1 reserves way 0, which holds line A, as its victim for B. Walker
+       0's L2 finds A valid in way 0 in the cycle that B's fill writes way 0,
+       and its L3 reads B's data as A.
+     - serious
+     - A fill never writes the data SRAMs in a cycle in which an L2 hit reads
+       them, and the fill's valid clear is seen by the next L2 compare.
+     - pipeline model (``FIX_FILL_BYPASS``), ``+test=snoop`` (fill into the
+       victim way while walks hit the line it holds)
+   * - A10
+     - A snoop to A reads filter way 0 (A) in S1. In that cycle a fill that
+       replaces A's cache way clears the filter entry, and in S2 the install of
+       B writes B into filter way 0. S3 clears way 0, and B stays cached with no
+       filter entry, so a later store to B is missed.
+     - serious
+     - An install does not write the filter or set its valid bits while a
+       snoop to its filter set is in S1, S2 or S3.
+     - pipeline model (``FIX_FILTER_WRITE_WINDOW``), ``+test=snoop`` (store to a
+       cached line while a fill replaces its way)
+   * - A11
+     - A walk's L1 table lies in its own L0 line A. The L0 beat fills way 0 and
+       waits in the install buffer, the L1 lookup misses and fetches A into way
+       1, and both installs complete, so A is valid in two ways and the L2
+       compare finds two hits.
+     - serious
+     - An install is dropped if the tag row shows its line valid in another way.
+     - message model (``FIX_INSTALL_DROP``). No run builds such a table yet.
+   * - A12
+     - A beat with a bus error, or a fill that finds the install buffer full,
+       kept its reserved way. Four such fills in one set leave it unable to
+       cache.
+     - minor
+     - Such a fill writes no SRAM and releases its way. A way stays reserved
+       only until its install completes, is dropped or cancelled, or the
+       discarded beat returns.
+     - message model, ``+test=faults`` (bus errors at each level, then mixed
+       traffic)
+   * - A13
+     - A walk aborted with its read outstanding restarted and issued a new read
+       with the same ARID. The old beat, with data from before the store,
+       returned first and was taken as the new line.
+     - serious
+     - A walker with a discard pending issues no AR until the discarded beat
+       has returned, so no ARID is outstanding twice.
+     - message model, ``+test=abort``, ``+test=snoop`` (store swept around the
+       beat)
+   * - A14
+     - A beat that arrived in its walker's abort cycle was filled for the walk
+       being restarted, with data that may predate the store.
+     - serious
+     - A beat taken in its walker's abort cycle is discarded. An abort that
+       reaches a walker given a new walk since S1 restarts it needlessly, which
+       is harmless.
+     - pipeline model, ``+test=snoop`` (store swept around the beat)
+   * - A15
+     - A read stays outstanding across four core reset releases. The generation
+       is back at its value, and the beat is taken as the line of a new read by
+       the same walker.
+     - serious
+     - None in the block. The fabric must return every read before the fourth
+       core reset release after its AR, as stated in the integration notes.
+     - not yet covered
+   * - A16
+     - A snoop in S1 every cycle, as in the virus run, leaves installs no filter
+       SRAM cycle, and a follower that waits for its leader's install waits
+       forever.
+     - serious
+     - An install that has not completed 31 cycles after reaching the head of
+       the install buffer is dropped, which releases its way and its followers.
+     - ``+test=virus`` (a snoop every cycle)
+   * - A17
+     - A full merge decided in the cycle in which its walk faulted was written
+       to the list after the reply unit had taken the completion, so the miss
+       was lost or answered with another walk's data. The faults run showed
+       it.
+     - serious
+     - A walk takes no merge decided in the cycle in which it consumes its last
+       line, faults included.
+     - ``+test=faults`` (full merges and followers on faulting walks)
+   * - A18
+     - The generation flip-flops have no reset. In a four-state simulation they
+       start unknown, every ARID is unknown, no beat is matched, and no walk
+       completes.
+     - minor
+     - The generation is a module of its own (``ptw_generation``), which the
+       four-state simulation starts from a random two-state value.
+     - ``make four-state``, which does not build at present because it still
+       writes the old flip-flop path
+   * - A19
+     - At power-on the AR valid flip-flop, which a reset holds, can come up at
+       1. A read with an arbitrary address and ARID is then offered while the
+       fabric is in reset, which AXI forbids, and its beat can be taken as the
+       line of a later read with that ARID.
+     - serious
+     - A reset of both domains together clears an offered AR. A core reset
+       alone still holds it until taken.
+     - ``+test=reset`` (AR held through a core reset alone). The power-on case
+       is not yet covered.
+   * - A20
+     - Both resets are applied together while the fabric runs (a reset of the
+       block alone). The offered AR is withdrawn before ``m_axi_arready``,
+       which AXI forbids outside reset.
+     - minor
+     - The integration notes allow both resets together only with the fabric's
+       read port in reset as well.
+     - not yet covered
+   * - A21
+     - Walk W fetches its L1 line and advances to L2 while that line waits in
+       the install buffer. A miss that follows W at L2 counts L1 as consumed,
+       looks it up at once, misses, and fetches it again.
+     - minor
+     - None. The second install is dropped as a duplicate, and the extra read
+       occurs only while an install waits for free tag cycles.
+     - not yet covered
