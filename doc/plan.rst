@@ -71,7 +71,8 @@ Units
        flip-flops, filter position of each line, install buffer, entry select
    * - fabric read
      - ``ptw_fabric_rd``
-     - AR arbiter and output register, 512-bit R skid buffer, fill
+     - AR arbiter and output register, ARID generation, 512-bit R skid
+       buffer, fill
    * - snoop filter
      - ``ptw_snoop_filter``
      - two way SRAMs, 512 valid flip-flops, the snoop pipeline, compare against
@@ -94,9 +95,9 @@ Units
      - SRAM macro with its BIST multiplexer, clock gate cell, two-flop
        synchronizer, reset synchronizer
 
-``WALKERS`` is 32 as planned and may be set from 24 to 48. After the first
-synthesis it is set to the value whose synthesized cell count lies nearest
-48,000. Hold, scan and clock tree buffers come on top of that count.
+``WALKERS`` may be set from 24 to 48. It is 24, the value whose synthesized
+cell count lies nearest 48,000. Hold, scan and clock tree buffers come on top
+of that count.
 
 Operation
 =========
@@ -135,18 +136,18 @@ that match at the same level the lowest walker index is taken.
      - a free walker is allocated and starts at L0
 
 A walker allocated in cycle *c* is compared from cycle *c* + 1 on. A follower
-starts at L0 and looks up each level that it shares with its leader only after
-the leader has consumed that level's line, so it finds the shared lines in the
-cache. The leader has consumed a line when its install completes or is dropped,
-or at once if the line came from a hit. An install left over from the walker's
-walk before an abort or a new allocation counts for no follower. Levels that the
-leader had passed at allocation count as consumed. The leader releases its
-followers entirely when it faults, aborts or ends, and the link is cleared then,
-and also when the follower is aborted. Past the followed level the follower walks on its own. An
-event of the leader in the cycle in which a follower is allocated counts for
-that follower. A walk accepts merges decided before the cycle in which it
-consumes its leaf line or faults, because the reply unit may start to drain its
-list in the next cycle.
+starts at L0 and looks up each level that it shares with its leader as soon as
+the leader has consumed that level's line, and never before, so it finds the
+shared lines in the cache. The leader has consumed a fetched line when its
+install completes or is dropped, and a line from a hit at once. Levels that the
+leader had passed at allocation count as consumed. An install of a walker that
+was aborted or given a new walk since its fill counts for no follower. The
+leader releases its followers entirely when it faults, aborts or ends, and the
+link is cleared then, and also when the follower is aborted. Past the followed
+level the follower walks on its own. An event of the leader in the cycle in
+which a follower is allocated counts for that follower. A walk accepts merges
+decided before the cycle in which it consumes its leaf line or faults, because
+the reply unit may start to drain its list in the next cycle.
 
 The skid buffer stops accepting (``miss_ready`` low) while the head miss cannot
 be decided: no free walker for an allocation, no room in the miss buffer for a
@@ -164,7 +165,8 @@ Lookup
    * - L0
      - round-robin choice among walkers requesting a lookup
    * - L1
-     - tag SRAM read of row PA[11:6]
+     - tag SRAM read of row PA[11:6], or for a restarted walk the current root
+       of its context
    * - L2
      - four tags (PA[43:12]) compared under the valid flip-flops, data SRAM
        address {set, way} presented on a hit, victim way reserved on a miss
@@ -175,11 +177,13 @@ Lookup
 
 Lookups own the tag SRAM. Hits do not write it. Each consumed line takes one
 data SRAM access, the read of a hit or the write of a fill, and one L4 cycle.
-Hits have priority, so that a lookup is made once: the head beat of the R skid
+Hits have priority, so that a lookup is made once. The head beat of the R skid
 buffer waits for a cycle in which no hit reads the data SRAMs. A fill that has
-waited 15 cycles takes the data SRAMs, and the hit that loses them in its L2
-cycle repeats from L0 with a new tag and valid check, because the fill may have
-replaced the line that it matched.
+waited 15 cycles (counting only cycles with completion room, where it needs
+room) takes the data SRAMs, and the hit that loses them in its L2 cycle repeats
+from L0 with a new tag and valid check, because the fill may have replaced the
+line that it matched. A hit and a fill therefore never share a data SRAM cycle,
+and the valid clear of a fill is seen by the next L2 compare.
 
 A leaf line, or a line that returned a bus error, is consumed only with room
 for its completion. The room counted is the free slots of the completion queue
@@ -214,20 +218,22 @@ Install
 The install buffer holds four lines and completes them one at a time, in fill
 order.
 
-#. The tag row is read in a cycle with no lookup. The install is dropped if the
-   row shows its line valid in another way.
-#. The row is rewritten with the new tag and the advanced pointer, in a later
-   cycle with no lookup. The tag SRAM has no write mask, so the whole row is
-   written.
-#. The filter entry (PA[43:14] and the cache way) is written in filter set
-   PA[13:6], in a cycle in which no snoop reads that way's SRAM, and only while
-   no snoop holds that filter set in S1, S2 or S3. An invalid filter way is
-   taken first. In a full set the way written less recently is evicted, and the
-   cache valid bit of the line it names is cleared.
-#. The cache valid bit and the filter valid bit are set together, last.
+#. The tag row is read in a cycle with no L1 lookup.
+#. In one later cycle with no L1 lookup, no snoop in S1 (which reads both filter
+   SRAMs) and no snoop to the line's filter set in S1, S2 or S3, the tag row is
+   rewritten with the new tag and the advanced pointer, the filter entry
+   (PA[43:14] and the cache way) is written in filter set PA[13:6], and the
+   cache and filter valid bits are set. The tag SRAM has no write mask, so the
+   whole row is written. An invalid filter way is taken first. In a full set
+   the way written less recently is evicted, and the cache valid bit of the
+   line it names is cleared.
 
-A snoop to the line cancels the install at any step (see Snoop), and a
-cancelled or dropped install releases its way.
+The install is dropped instead if the row read in step 1 shows its line valid
+in another way, if a snoop to the line cancels it (see Snoop), or if it has not
+completed 31 cycles after reaching the head of the buffer. A cancelled or
+dropped install releases its way. Because the tag, the filter entry and both
+valid bits change in one cycle, no lookup or snoop sees a valid line without its
+tag and filter entry.
 
 The cache keeps, beside each valid flip-flop, PA[13:12] of its line and the
 filter way that holds it. Whenever a cache valid bit is cleared or its way
@@ -248,21 +254,21 @@ Snoop
      - handshake into the skid buffer
    * - S1
      - valid ways of filter set PA[13:6] read, line address PA[43:6] compared in
-       full with every walker's current line and with every pending install,
-       PA[21:6] compared with every walker's consumed lines
+       full with every walker's current line, PA[21:6] compared with every
+       walker's consumed lines
    * - S2
      - filter tags PA[43:14] compared
    * - S3
-     - filter and cache valid bits of a hit cleared, matching installs cancelled
-       and the cache and filter positions of an install matched in S1 cleared,
-       dependent walks aborted
+     - filter and cache valid bits of a hit cleared, installs of the line in the
+       install buffer cancelled, dependent walks aborted
    * - S4
      - ``snp_ack_valid`` and ``snp_ack_id`` driven
 
-A walker's current line is the line it is looking up or fetching. A fill of the
-snooped line in S1, S2 or S3 is compared as it enters the install buffer and is
-cancelled too, because its data may predate the store and the walker that
-fetched it is aborted in S3. The snoop path uses only the filter SRAMs and
+A walker's current line is the line it is looking up or fetching. An install
+of the snooped line cannot complete between S1 and S3, so S3 finds it in the
+install buffer. A fill of the line in S1 or S2 is in the buffer by S3 and is
+cancelled there, and a fill in S3 is discarded, because its walker is aborted in
+that cycle. The snoop path uses only the filter SRAMs and
 flip-flops, so ``snp_ready`` is never lowered for installs and the pipeline
 takes one snoop per cycle. A partial match can abort a walk needlessly, but can
 never miss one.
@@ -271,14 +277,17 @@ Abort
 -----
 
 An abort comes from a snoop (in S3) or from a write to a root register. The
-aborted walk restarts at L0 with its miss list intact. Its follow link is
-cleared, and its followers are released. A completion of that walker queued or
+aborted walk restarts at L0 with its miss list intact, taking the root of its
+context in L1 of its first lookup. Its follow link is cleared, and its followers
+are released. A completion of that walker queued or
 being drained in the reply unit is dropped, and no reply of that walker is
 loaded into the output register in or after the abort cycle. A walk aborted
-with a read outstanding accepts and discards the beat when it returns, then
-releases its reserved way and restarts. A write to ``ROOT[c]`` aborts every
-walk of context *c*, draining ones included, in the cycle after the new root
-is stored, before the APB access completes.
+before its AR is offered still makes that read. A walk aborted with a read
+outstanding makes no new read until the beat of that read has returned, and
+then discards the beat, releases its reserved way and restarts. A beat that arrives in its walker's abort cycle is
+discarded too. A write to ``ROOT[c]`` aborts every walk of context *c*,
+draining ones included, two cycles after the new root is stored, which includes
+walks allocated with the old root, and before the APB access completes.
 
 Reply
 -----
@@ -314,7 +323,11 @@ that need no reset have none. A core reset alone clears walks, cache and filter
 valid bits, miss lists, queues and registers. It keeps the acks of accepted
 snoops, holds a presented AR until accepted, and advances the ARID generation
 (flip-flops without reset) at its release, so that beats of older reads are
-accepted and dropped. The generation counter is a module of its own
+accepted and dropped. A reset of both domains together, as at power-on, also
+clears an offered AR, because the fabric is then in reset too. When the APB reset is asserted during a core reset, as
+the chip's power-on reset always does, the AR output register is cleared
+instead, because at power-on it may hold any value. The APB reset reaches the
+core domain for this through a two-flop synchronizer. The generation counter is a module of its own
 (``ptw_generation``, instance ``u_generation`` in the fabric read unit), so that
 a four-state simulation can start it from a random two-state value, as silicon
 powers up with some value. An APB reset alone returns the APB slave and its side of
@@ -333,8 +346,7 @@ with the stalls and bypasses stated here. Both check that no reply after an ack
 uses a line older than that snoop, that the filter holds exactly the cached
 lines, that a line is cached in at most one way, that every miss gets one reply
 and every snoop one ack in order, and that no state deadlocks. What each model
-leaves out is stated in its own file, and its runs are recorded in the runs
-table.
+leaves out, and its results, are given in Protocol models.
 
 Memories
 ========
@@ -413,7 +425,8 @@ of the handshake, near the north pins.
 
 The crossings are the register handshake (request and acknowledge through
 two-flop synchronizers, with data held while the request is up), the core-reset
-status into the ``pclk`` domain, and the two resets. Each carries a
+status into the ``pclk`` domain, the APB reset state into the ``clk`` domain,
+and the two resets. Each carries a
 ``set_max_delay`` of one core period (1.176 ns) and no hold check.
 
 Floorplan
@@ -635,13 +648,14 @@ this specification and Loure-PTW interface. Its runs are selected by
 sustains traffic and prints ``FIGURE misses_per_kcycle``, ``FIGURE
 lines_per_kcycle`` and ``FIGURE replies_per_kcycle``, each with a target of 950
 or more. With lookups taking every tag SRAM cycle the workload reaches its line
-rate from cache hits. The ``virus`` run gives the activity for power, and caches
-almost nothing because installs find few free tag cycles. Each finding of the
+rate from cache hits. The ``virus`` run gives the activity for power. It caches almost
+nothing, because a snoop in S1 every cycle leaves installs no filter SRAM
+cycle, so they are dropped. Each finding of the
 design review names the run that covers it (Design review). The bench also
 asserts the snoop ack bound and valid and ready stability on the reply and AR
 ports in every run.
 
 The project's own checks cover the rest: a scan shift simulation through every
-chain, a short four-state simulation in which no control output is unknown after
-reset, and a script that holds the placed design to the floorplan and scan
-targets above.
+chain (``make scan-shift``), a short four-state simulation in which no control
+output is unknown after reset (``make four-state``), and a script that holds the
+placed design to the floorplan and scan targets above.
