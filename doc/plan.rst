@@ -279,13 +279,13 @@ Abort
 An abort comes from a snoop (in S3) or from a write to a root register. The
 aborted walk restarts at L0 with its miss list intact, taking the root of its
 context in L1 of its first lookup. Its follow link is cleared, and its followers
-are released. A completion of that walker queued or
-being drained in the reply unit is dropped, and no reply of that walker is
-loaded into the output register in or after the abort cycle. A walk aborted
-before its AR is offered still makes that read. A walk aborted with a read
-outstanding makes no new read until the beat of that read has returned, and
-then discards the beat, releases its reserved way and restarts. A beat that arrives in its walker's abort cycle is
-discarded too. A write to ``ROOT[c]`` aborts every walk of context *c*,
+are released. A completion of that walker queued or being drained in the
+reply unit is dropped, and no reply of that walker is loaded into the output
+register in or after the abort cycle. A walk aborted before its AR is offered
+still makes that read. A walk aborted with a read outstanding makes no new read
+until the beat of that read has returned, and then discards the beat, releases
+its reserved way and restarts. A beat that arrives in its walker's abort cycle
+is discarded too. A write to ``ROOT[c]`` aborts every walk of context *c*,
 draining ones included, two cycles after the new root is stored, which includes
 walks allocated with the old root, and before the APB access completes.
 
@@ -323,15 +323,15 @@ that need no reset have none. A core reset alone clears walks, cache and filter
 valid bits, miss lists, queues and registers. It keeps the acks of accepted
 snoops, holds a presented AR until accepted, and advances the ARID generation
 (flip-flops without reset) at its release, so that beats of older reads are
-accepted and dropped. A reset of both domains together, as at power-on, also
-clears an offered AR, because the fabric is then in reset too. When the APB reset is asserted during a core reset, as
-the chip's power-on reset always does, the AR output register is cleared
-instead, because at power-on it may hold any value. The APB reset reaches the
-core domain for this through a two-flop synchronizer. The generation counter is a module of its own
+accepted and dropped. When the APB reset is asserted during a core reset, as
+the chip's power-on reset always does, an offered AR is cleared instead,
+because at power-on the AR register may hold any value and the fabric is in
+reset too. The APB reset reaches the core domain for this through a two-flop
+synchronizer. The generation counter is a module of its own
 (``ptw_generation``, instance ``u_generation`` in the fabric read unit), so that
 a four-state simulation can start it from a random two-state value, as silicon
-powers up with some value. An APB reset alone returns the APB slave and its side of
-the handshake to idle. Port behaviour in each reset is given in Loure-PTW
+powers up with some value. An APB reset alone returns the APB slave and its
+side of the handshake to idle. Port behaviour in each reset is given in Loure-PTW
 interface, section Resets.
 
 Protocol models
@@ -426,8 +426,8 @@ of the handshake, near the north pins.
 The crossings are the register handshake (request and acknowledge through
 two-flop synchronizers, with data held while the request is up), the core-reset
 status into the ``pclk`` domain, the APB reset state into the ``clk`` domain,
-and the two resets. Each carries a
-``set_max_delay`` of one core period (1.176 ns) and no hold check.
+and the two resets. Each carries a ``set_max_delay`` of one core period
+(1.176 ns) and no hold check.
 
 Floorplan
 =========
