@@ -231,7 +231,7 @@ Ports
      - ``pclk``
      - access failed, valid with ``apb_pready``
 
-The parameter ``WALKERS`` (32, range 24 to 48) sets the number of walks in
+The parameter ``WALKERS`` (24, range 24 to 48) sets the number of walks in
 flight. The walker index is six bits wide wherever it appears.
 
 Formats
@@ -458,13 +458,17 @@ AXI read port
 
 Each read is a single 64-byte beat. ``m_axi_arvalid`` stays high, and each AR
 field unchanged, until ``m_axi_arready`` is high at an edge, also through a
-core reset. A new read can be offered in the cycle after one is taken. Each
-walker has at most one read outstanding, so no two outstanding reads of one
-generation share an ARID, and the beats may return in any order.
+core reset alone. A reset of both domains together withdraws it (see
+Resets). A new read can be offered in the cycle after one is taken. Each walker
+has at most one read outstanding, so no two outstanding reads of one generation
+share an ARID, and the beats may return in any order.
 
 A beat is taken at each edge with ``m_axi_rvalid`` and ``m_axi_rready`` high.
 ``m_axi_rready`` is high in each cycle in which the two-entry R skid buffer has
-room, outside core reset. The ARID generation is held in flip-flops without
+room, outside core reset. The head beat waits while cache hits read the data
+SRAMs, for at most 15 cycles, and a leaf line or a bus error also waits for room
+in the completion queue, so ``m_axi_rready`` can stay low for as long as
+``rsp_ready`` is held low. The ARID generation is held in flip-flops without
 reset and advances by one at each release of the core reset. A beat whose
 ``m_axi_rid`` has another generation, or names a walker with no read of the
 current generation outstanding, is taken and dropped. A beat taken for an
@@ -479,7 +483,8 @@ to the ``clk`` domain and back, and is high for the one cycle in which the
 access ends. With ``clk`` at its functional period, ``apb_pready`` rises within
 6 ``pclk`` cycles of the first cycle of the access phase, or within 10 for an
 access that starts in the first 6 ``pclk`` cycles after ``rst_n`` rises.
-``apb_prdata`` is valid with ``apb_pready`` on a read, and 0 otherwise.
+``apb_prdata`` is valid with ``apb_pready`` on a read and has no defined value
+at other times.
 
 .. list-table::
    :header-rows: 1
@@ -542,9 +547,9 @@ reset. An APB reset alone leaves them unchanged.
    * - ``STATUS``
      - [0] IDLE
      - 1
-     - no walk allocated, no read of the current generation outstanding, no
-       install pending, no completion queued or reply offered, no miss waiting
-       in the skid buffer
+     - no walk allocated, no AR offered, no beat waiting in the R skid buffer,
+       no lookup or install pending, no completion queued or reply offered, no
+       miss waiting in the skid buffer
    * - ``STATUS``
      - [1] BIST_BUSY
      - 0
@@ -632,13 +637,14 @@ testbench must accept both.
      - The walk allocated for the first is compared with the second, so the
        second merges or follows.
    * - a miss on a line being fetched (deepest match at level 0, 1 or 2)
-     - The miss gets a walker that follows the fetching walk and looks up no
-       line that it shares with that walk until that walk's install of the line
-       completes or is dropped, or the walk faults, aborts or ends. It then
-       finds the line in the cache, and reads it again only if the install was
-       dropped or the line has since left the cache. A miss that matches several
-       walks follows the deepest match, and the lowest walker index among
-       equals.
+     - The miss gets a walker that follows the fetching walk. It looks up each
+       line that it shares with that walk once that walk's install of the line
+       completes or is dropped, or at once if that walk has already passed the
+       level, and looks up all of them once that walk faults, aborts or ends.
+       It finds the line in the cache, and reads it again if the install was
+       dropped or is still pending, or the line has since left the cache. A
+       miss that matches several walks follows the deepest match, and the
+       lowest walker index among equals.
    * - a miss that would follow a walk in the cycle that walk releases its
        followers
      - The new follower is released in the next cycle.
@@ -650,24 +656,27 @@ testbench must accept both.
        dropped.
    * - a snoop to a line being fetched (AR not yet offered, offered, taken, or
        beat waiting in the R skid buffer)
-     - Each walk whose current line it is is aborted in S3. An offered AR stays
-       until taken. The beat is taken when it returns and dropped, and the walk
-       then restarts and reads the line with a new AR. Followers of the walk
-       are released. The ack follows the Snoop port rule.
+     - Each walk whose current line it is is aborted in S3. An AR not yet
+       offered is still offered, and an offered AR stays until taken. The beat
+       is taken when it returns and dropped, and the walk then restarts and
+       reads the line with a new AR. Followers of the walk are released. The
+       ack follows the Snoop port rule.
    * - a snoop to a line being looked up (L0 to L4)
      - Each walk looking it up is aborted in S3 and its lookup result is
        discarded. A cached copy is invalidated in S3. The restarted walk misses
        in the cache and reads the line with a new AR.
    * - a snoop to a line being installed
-     - The install is cancelled. If the install completes between S1 and S3,
-       both its cache and filter valid bits are cleared in S3. The walk that
-       fetched the line has consumed it and is aborted. Followers waiting on the
-       install are released. From S0 + 4 on, the line is not cached.
+     - The install is cancelled in S3. An install does not complete while a
+       snoop to its filter set is in S1 to S3, so a line installed before S1 is
+       seen by the filter read and cleared in S3. The walk that fetched the
+       line has consumed it and is aborted. Followers waiting on the install
+       are released. From S0 + 4 on, the line is not cached.
    * - a snoop to a line in the cycle of its fill (snoop taken from four
        cycles before the beat to two cycles after it)
-     - A fill of the line in the snoop's S1, S2 or S3 is cancelled, and the
-       walk that fetched it is aborted. A beat that arrives after S3 belongs to
-       a walk already aborted and is dropped. In all these cases the line is not
+     - A fill of the line in the snoop's S1 or S2 is cancelled in S3, and a
+       fill in S3 is discarded. The walk that fetched the line is aborted. A
+       beat that arrives after S3 belongs to a walk already aborted and is
+       dropped. In all these cases the line is not
        installed from that beat, and the walk restarts and reads it again.
    * - a snoop to a line that walks have consumed, including walks draining
        their lists
@@ -684,12 +693,14 @@ testbench must accept both.
      - Each is acked in order. The second aborts whatever walks it matches,
        including walks restarted by the first.
    * - a full filter set
-     - The install evicts one filter way and the line it names leaves the
-       cache. No walk waits and none is aborted. A later lookup of that line
-       misses and reads it again.
-   * - an install's filter write to a filter set held by a snoop in S1 to S3
-     - The write waits until the snoop has left S3, so the snoop clears only
-       the entry it read.
+     - The install evicts the filter way written less recently, and the line
+       it names leaves the cache. No walk waits and none is aborted. A later
+       lookup of that line misses and reads it again.
+   * - an install to a filter set held by a snoop in S1 to S3, or with a
+       snoop in S1 every cycle
+     - The install waits until the snoop has left S3, so the snoop clears only
+       the entry it read. An install not completed 31 cycles after reaching the
+       head of the install buffer is dropped, and the line stays uncached.
    * - an abort with an AXI read outstanding
      - The beat is taken when it returns and dropped with its response, so a
        bus error in it is not reported. The walk's cache way reservation is
@@ -700,14 +711,17 @@ testbench must accept both.
        order. With all four ways of the set reserved, a further read is made
        without a reservation and its line is not installed. Replies are
        unaffected.
-   * - a cache hit whose way a fill replaces before the hit reads it
-     - The lookup repeats from L0 with a new tag and valid check, and does not
-       use the replacing line for the line it hit.
+   * - a cache hit and a fill waiting in the R skid buffer
+     - The hit reads the data SRAMs first. A fill that has waited 15 cycles
+       goes first, and the hit it displaces repeats from L0 with a new tag and
+       valid check, so it never uses a replacing line for the line it hit.
    * - an APB access during a core reset
-     - It ends with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0 and has no
-       effect. An access pending when the core reset starts ends with
-       ``apb_pslverr`` = 1, unless its acknowledge had already left the core,
-       in which case it ends normally. After the reset each register holds its
+     - It waits up to eight ``pclk`` cycles for the core-reset status to
+       clear, and otherwise ends with ``apb_pslverr`` = 1 and ``apb_prdata`` =
+       0 in its ninth ``pclk`` cycle of access phase, with no effect. An access
+       pending when the core reset starts ends with ``apb_pslverr`` = 1,
+       unless its acknowledge had already left the core, in which case it ends
+       normally. After the reset each register holds its
        reset value in both cases. An access whose access phase starts fewer
        than 8 ``pclk`` cycles before ``rst_n`` rises may instead be carried
        out after the release and end normally.
@@ -749,7 +763,9 @@ Resets
 A reset is asserted asynchronously and released through a two-flop
 synchronizer. The core domain leaves reset at the second rising edge of ``clk``
 after ``rst_n`` rises, or the third where ``rst_n`` rises close to an edge, and
-the APB domain likewise on ``pclk``. Each reset must be held low for at least 2
+the APB domain likewise on ``pclk``. ``miss_ready``, ``snp_ready`` and
+``m_axi_rready`` rise at the next ``clk`` edge, and that cycle is the first
+cycle after the core reset ends. Each reset must be held low for at least 2
 cycles of its clock, with that clock running. No port takes a transfer while
 the logic behind it is in reset.
 
@@ -774,7 +790,8 @@ the logic behind it is in reset.
      - snoops taken before the reset are acked as usual
      - as usual
    * - ``m_axi_ar*``
-     - an offered AR stays until taken, no new AR
+     - an offered AR stays until taken (withdrawn if ``presetn`` is low too),
+       no new AR
      - new reads carry the next generation
    * - ``m_axi_rready``
      - low from the cycle in which ``rst_n`` falls
@@ -799,5 +816,9 @@ registers are unaffected. An access may start in the first ``pclk`` cycle after
 the APB reset ends and completes normally.
 
 With both resets low, as at power-up, each flip-flop with a reset takes its
-reset value. The generation flip-flops hold whatever value they power up with,
-which is any value in silicon and unknown in a four-state simulation.
+reset value. ``m_axi_arvalid`` is low from the third rising edge of ``clk``
+at which both resets are low, so an AR offered before such a reset may be
+withdrawn without being taken. A core reset with ``presetn`` high keeps an
+offered AR until it is taken. The generation flip-flops hold whatever value
+they power up with, which is any value in silicon and unknown in a four-state
+simulation.
