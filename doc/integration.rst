@@ -52,11 +52,18 @@ neighbours within their input budget, so that the block and its neighbours
 agree on the last transfer before the reset.
 
 During a core reset the block still acks snoops taken before it and holds an
-offered AR until the fabric takes it. After the release it takes and drops the
-beats of reads made before the reset, which it tells apart by the generation in
-ARID. The generation has two bits, so the fabric must return every read before
-the fourth core reset release after its AR. The L2 TLBs get no reply for misses
-taken before a core reset, and must drop those misses with the same reset.
+offered AR until the fabric takes it. After the release the block takes and
+drops the beats of reads made before the reset, which it tells apart by the
+generation in ARID. The generation has two bits, so the fabric must return
+every read before the fourth core reset release after its AR. The L2 TLBs get
+no reply for misses taken before a core reset, and must drop those misses with
+the same reset.
+
+With ``presetn`` also low during a core reset, as at power-on, an offered AR is
+withdrawn without being taken, which AXI allows only while the fabric is in
+reset. Both resets may therefore be low together only while the fabric's read
+port is in reset too, and a reset of the block alone in a running chip uses
+``rst_n`` alone.
 
 In functional use ``scan_en`` and ``test_mode`` are tied to 0 and ``scan_in``
 may be tied to 0.
