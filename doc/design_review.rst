@@ -375,8 +375,7 @@ covers it yet.
      - minor
      - The generation is a module of its own (``ptw_generation``), which the
        four-state simulation starts from a random two-state value.
-     - ``make four-state``, which does not build at present because it still
-       writes the old flip-flop path
+     - ``make four-state``
    * - A19
      - At power-on the AR valid flip-flop, which a reset holds, can come up at
        1. A read with an arbitrary address and ARID is then offered while the
