@@ -125,3 +125,4 @@ ci:
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/place $(BUILD)/repair $(BUILD)/detail $(BUILD)/equivalence
 include scripts/checks.mk
+include flow/backend.mk

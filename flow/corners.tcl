@@ -16,3 +16,14 @@ foreach lib [concat $slow_libs $macro_libs] {
 foreach lib [concat $fast_libs $macro_libs] {
     read_liberty -corner fast $lib
 }
+
+# gcell edges over capacity in a congestion report; the router writes none when there are none
+proc overflow {report} {
+    set count 0
+    if {[file exists $report]} {
+        set stream [open $report]
+        set count [regexp -all -line {^violation type} [read $stream]]
+        close $stream
+    }
+    return $count
+}

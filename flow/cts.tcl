@@ -42,6 +42,7 @@ set queue [list [[$block findBTerm clk] getNet]]
 while {[llength $queue]} {
     set queue [lassign $queue net]
     set sinks 0
+    set registers 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
@@ -50,9 +51,12 @@ while {[llength $queue]} {
             if {$next ne "NULL"} { lappend queue $next }
         } else {
             incr sinks
+            if {![string match ICG* [[$inst getMaster] getName]]} { incr registers }
         }
     }
-    if {$sinks} { lappend leaf_nets $net } else { lappend trunk_nets $net }
+    # a clock gate sits high in the tree, so only nets into registers count as leaves
+    if {$registers} { lappend leaf_nets $net }
+    if {!$sinks} { lappend trunk_nets $net }
 }
 
 proc driver {net} {
@@ -102,8 +106,9 @@ foreach pin $sram_pins {
 global_connect
 
 # trunk rule
-# nets that reach no sink carry the tree from the north pin to the leaf drivers, at double width and spacing
-create_ndr -name clock_trunk -width *2 -spacing *2
+# nets that reach no sink carry the tree from the north pin to the leaf drivers, at double spacing
+# wider metal is written as taper on this kit, since its cuts would have to be as wide
+create_ndr -name clock_trunk -spacing *2
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }

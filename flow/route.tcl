@@ -16,19 +16,34 @@ foreach {layer adjustment} $layer_adjustment {
 }
 
 # global route; overflow stops the stage
-global_route -congestion_report_file $out/congestion.rpt -verbose
+# a trial run may let a few gcell edges through from the environment, to carry a layout on to detailed routing
+set overflow_limit 0
+if {[info exists ::env(ROUTE_OVERFLOW_LIMIT)]} {
+    set overflow_limit $::env(ROUTE_OVERFLOW_LIMIT)
+}
+file delete $out/congestion.rpt $out/congestion_after_repair.rpt
+global_route -congestion_report_file $out/congestion.rpt -congestion_iterations 100 -verbose
+if {[overflow $out/congestion.rpt] > $overflow_limit} {
+    error "global route: [overflow $out/congestion.rpt] gcell edges over capacity, see $out/congestion.rpt"
+}
+puts "route: [overflow $out/congestion.rpt] gcell edges over capacity"
 report_wire_length -summary -global_route > $out/wire_length.rpt
 
 # repair on the routed estimate
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/congestion_after_repair.rpt
+
+# the repaired placement routed again from scratch, which clears what an incremental pass leaves over
+global_route -congestion_report_file $out/congestion_after_repair.rpt -congestion_iterations 100
+if {[overflow $out/congestion_after_repair.rpt] > $overflow_limit} {
+    error "global route after repair: [overflow $out/congestion_after_repair.rpt] gcell edges over capacity"
+}
+puts "route: [overflow $out/congestion_after_repair.rpt] gcell edges over capacity after repair"
 check_placement -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max > $out/global_route.rpt
@@ -43,7 +58,6 @@ if {$antennas > 0} {
 }
 
 detailed_route -output_drc $out/drc.rpt -verbose 1
-set violations [detailed_route -check_only]
 check_antennas -report_file $out/antenna.rpt
 
 estimate_parasitics -placement

@@ -1,0 +1,22 @@
+module ptw (clk, d, q);
+  input clk;
+  input d;
+  output q;
+  wire [10:0] tap;
+  wire [2:0] data;
+  assign tap[0] = clk;
+  BUFx2_ASAP7_75t_L delay_0 (.A(tap[0]), .Y(tap[1]));
+  BUFx2_ASAP7_75t_L delay_1 (.A(tap[1]), .Y(tap[2]));
+  BUFx2_ASAP7_75t_L delay_2 (.A(tap[2]), .Y(tap[3]));
+  BUFx2_ASAP7_75t_L delay_3 (.A(tap[3]), .Y(tap[4]));
+  BUFx2_ASAP7_75t_L delay_4 (.A(tap[4]), .Y(tap[5]));
+  BUFx2_ASAP7_75t_L delay_5 (.A(tap[5]), .Y(tap[6]));
+  BUFx2_ASAP7_75t_L delay_6 (.A(tap[6]), .Y(tap[7]));
+  BUFx2_ASAP7_75t_L delay_7 (.A(tap[7]), .Y(tap[8]));
+  BUFx2_ASAP7_75t_L delay_8 (.A(tap[8]), .Y(tap[9]));
+  BUFx2_ASAP7_75t_L delay_9 (.A(tap[9]), .Y(tap[10]));
+  DFFHQNx1_ASAP7_75t_L early (.CLK(clk), .D(d), .QN(data[0]));
+  DFFHQNx1_ASAP7_75t_L middle (.CLK(tap[5]), .D(data[0]), .QN(data[1]));
+  DFFHQNx1_ASAP7_75t_L late (.CLK(tap[10]), .D(data[1]), .QN(data[2]));
+  INVx1_ASAP7_75t_L out (.A(data[2]), .Y(q));
+endmodule
