@@ -76,6 +76,16 @@ module ptw #(
     .rst_n_out(apb_rst_n)
   );
 
+  // APB reset state in the core domain, for the power-on reset of the AR register
+  wire apb_rst_n_core;
+  wire apb_in_reset = !apb_rst_n_core;
+
+  ptw_sync u_apb_reset_core_sync (
+    .clk(clk),
+    .d(apb_rst_n),
+    .q(apb_rst_n_core)
+  );
+
   // registers and memory test
   wire ctrl_enable;
   wire [3:0] ctrl_arcache;
@@ -508,6 +518,7 @@ module ptw #(
   ) u_fabric (
     .clk(clk),
     .reset(reset),
+    .apb_in_reset(apb_in_reset),
     .scan_en(scan_en),
     .walker_fetch_request(walker_fetch_request),
     .walker_waiting(walker_waiting),

@@ -3,6 +3,7 @@ module ptw_fabric_rd #(
 ) (
   input clk,
   input reset,
+  input apb_in_reset,
   input scan_en,
 
   input [WALKERS-1:0] walker_fetch_request,
@@ -101,10 +102,11 @@ module ptw_fabric_rd #(
     end
   end
 
-  // AR output register: a presented address stays through a core reset until accepted
+  // AR output register: a presented address stays through a core reset alone until accepted. With the
+  // APB reset asserted too, as at power-on, the flip-flop may hold any value, so it is cleared.
   always @(posedge clk) begin
     if (reset) begin
-      m_axi_arvalid <= m_axi_arvalid && !m_axi_arready;
+      m_axi_arvalid <= m_axi_arvalid && !m_axi_arready && !apb_in_reset;
     end else if (ar_load) begin
       m_axi_arvalid <= grant_found;
     end
