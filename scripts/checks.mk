@@ -8,6 +8,9 @@ NETLIST_CELL_MODELS = $(addprefix $(KIT_MODELS)/,asap7sc7p5t_AO_RVT_TT_201020.v 
 	asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
 SRAM_MODELS = $(sort $(wildcard models/*.v))
 
+# flip-flops without reset and macro contents power up at some binary value
+RANDOM_START = ptw_generation fakeram_256x128 fakeram7_64x256 fakeram_256x64 fakeram7_256x34
+
 # the last netlist that the flow writes
 SCAN_NETLIST ?= $(BUILD)/detail/ptw.v
 $(BUILD)/detail/ptw.v: $(BUILD)/detail/ptw.odb ;
@@ -18,7 +21,7 @@ $(BUILD)/detail/ptw.v: $(BUILD)/detail/ptw.odb ;
 four-state:
 	rm -rf $(CHECKS)/four_state && mkdir -p $(CHECKS)/four_state
 	status=0; \
-	$(call simulate,tests/xcheck_tb.sv $(SRAM_MODELS) $(RTL),$(RTL_CELL_MODELS),xcheck_tb,$(SIM_SEED),$(CHECKS)/four_state/log,) || status=$$?; \
+	$(call simulate,tests/xcheck_tb.sv $(SRAM_MODELS) $(RTL),$(RTL_CELL_MODELS),xcheck_tb,$(SIM_SEED),$(CHECKS)/four_state/log,,$(RANDOM_START)) || status=$$?; \
 	sh scripts/four_state.sh judge $(CHECKS)/four_state/log $$status
 
 # scan shift through every chain of the netlist
@@ -36,7 +39,7 @@ check-cases-sim: $(SCAN_NETLIST)
 		rm -rf $$out && mkdir -p $$out; \
 		sh scripts/four_state.sh patch $$case $$out || exit 1; \
 		status=0; \
-		$(call simulate,tests/xcheck_tb.sv $(SRAM_MODELS) $$out/rtl/*.v,$(RTL_CELL_MODELS),xcheck_tb,$(SIM_SEED),$$out/log,) || status=$$?; \
+		$(call simulate,tests/xcheck_tb.sv $(SRAM_MODELS) $$out/rtl/*.v,$(RTL_CELL_MODELS),xcheck_tb,$(SIM_SEED),$$out/log,,$(RANDOM_START)) || status=$$?; \
 		sh scripts/four_state.sh expect $$out/log $$status "$$(cat $$case/expect)" > $$out/expect.log || { cat $$out/expect.log; exit 1; }; \
 		echo "$$case: failed as it must"; cat $$out/expect.log; \
 	done

@@ -178,9 +178,6 @@ module xcheck_tb;
       failed();
     end
 
-  // the ARID generation flops have no reset and power up at some binary value, as the macro contents do
-  initial dut.u_fabric.generation = 2'($urandom);
-
   // fabric: accepts a presented address a cycle later, answers each read after a few cycles
   logic [43:0] read_address [$];
   logic [7:0] read_id [$];
@@ -323,37 +320,3 @@ module xcheck_tb;
   end
 
 endmodule
-
-// macro contents at power-up, some binary value
-
-module xcheck_fill_fakeram_256x128;
-  initial begin
-    for (int i = 0; i < $size(fakeram_256x128.memory); i++) fakeram_256x128.memory[i] = {$urandom, $urandom, $urandom, $urandom};
-  end
-endmodule
-
-bind fakeram_256x128 xcheck_fill_fakeram_256x128 u_fill ();
-
-module xcheck_fill_fakeram7_64x256;
-  initial begin
-    for (int i = 0; i < $size(fakeram7_64x256.memory); i++) fakeram7_64x256.memory[i] = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
-  end
-endmodule
-
-bind fakeram7_64x256 xcheck_fill_fakeram7_64x256 u_fill ();
-
-module xcheck_fill_fakeram_256x64;
-  initial begin
-    for (int i = 0; i < $size(fakeram_256x64.memory); i++) fakeram_256x64.memory[i] = {$urandom, $urandom};
-  end
-endmodule
-
-bind fakeram_256x64 xcheck_fill_fakeram_256x64 u_fill ();
-
-module xcheck_fill_fakeram7_256x34;
-  initial begin
-    for (int i = 0; i < $size(fakeram7_256x34.memory); i++) fakeram7_256x34.memory[i] = {$urandom, $urandom};
-  end
-endmodule
-
-bind fakeram7_256x34 xcheck_fill_fakeram7_256x34 u_fill ();
