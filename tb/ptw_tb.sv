@@ -200,6 +200,7 @@ module ptw_tb;
   read_t reads[$];
   longint release_at[line_addr_t];
   int reads_of_line[line_addr_t];
+  longint last_read_cycle[line_addr_t];
   bit [7:0] ar_generation = 8'd0;
   bit ar_seen_since_reset = 1'b0;
   bit [1:0] ar_generation_before_reset;
@@ -1209,6 +1210,7 @@ module ptw_tb;
       target_t target;
       line_addr_t lines[$];
       longint beat;
+      longint handshake;
       target = make_target(4'd8, 36'(rng64()));
       set_knobs(0, 100, 100, 6, 12);
       for (int level = 0; level < 4; level++)
@@ -1228,9 +1230,13 @@ module ptw_tb;
           while (cycle < beat + offset)
             tick();
           store_changed(target.context_id, target.vpn, level);
-          wait_quiet(5000, 2);
+          wait_snoops();
+          handshake = last_snoop_handshake_cycle;
           push_target(target);
           wait_quiet(5000, 2);
+          if (!last_read_cycle.exists(lines[level]) || last_read_cycle[lines[level]] <= handshake)
+            fail($sformatf("fill race level %0d offset %0d: line %010h not read again after the store at %0d",
+                           level, offset, lines[level], handshake));
         end
     endtask
 
@@ -1310,6 +1316,189 @@ module ptw_tb;
       wait_quiet();
     endtask
 
+    // a page with chosen PA[13:12], and a path on given pages under a root that no walk has used yet
+    function automatic bit [31:0] page_with_low(bit [1:0] low);
+      bit [63:0] value;
+      bit [31:0] page;
+      value = rng64();
+      page = {value[31:2], low};
+      while (page_taken.exists(page) || page == 32'd0) begin
+        value = rng64();
+        page = {value[31:2], low};
+      end
+      page_taken[page] = 1'b1;
+      return page;
+    endfunction
+
+    function automatic target_t path_on_pages(bit [3:0] context_id, bit [35:0] vpn, bit [31:0] root, bit [31:0] level1_page,
+                                              bit [31:0] level2_page, bit [31:0] leaf_page);
+      bit [31:0] pages[5];
+      bit [63:0] value;
+      target_t target;
+      value = rng64();
+      pages = '{root, level1_page, level2_page, leaf_page, value[31:0]};
+      target.context_id = context_id;
+      target.vpn = vpn;
+      target.permissions = value[35:32] | 4'b0001;
+      for (int level = 0; level < 4; level++)
+        model.init_line(line_address(pages[level], level_index(vpn, level)),
+                        with_entry(line_or_blank(line_address(pages[level], level_index(vpn, level))), level_index(vpn, level),
+                                   make_entry(1'b1, level == 3 ? target.permissions : 4'(rng64()), pages[level + 1])));
+      for (int level = 0; level < 4; level++)
+        page_linked[pages[level]] = 1'b1;
+      return target;
+    endfunction
+
+    function automatic line_addr_t line_of(target_t target, int level);
+      line_addr_t lines[$];
+      void'(model.path_lines(target.context_id, target.vpn, lines));
+      return lines[level];
+    endfunction
+
+    // five leaf lines A, C, D, E and B in cache set 37 under shared upper lines; A, C and B share a filter set
+    task automatic build_set_group(bit [3:0] context_id, ref target_t group[$]);
+      bit [31:0] root;
+      bit [31:0] level1_page;
+      bit [31:0] level2_page;
+      bit [1:0] lows[5];
+      lows = '{2'd0, 2'd0, 2'd1, 2'd2, 2'd0};
+      root = new_page();
+      level1_page = new_page();
+      level2_page = new_page();
+      group.delete();
+      for (int k = 0; k < 5; k++)
+        group.push_back(path_on_pages(context_id, {6'd5, 3'd1, 6'd6, 3'd2, 6'd7, 3'(k), 6'd37, 3'(k + 1)}, root,
+                                      level1_page, level2_page, page_with_low(lows[k])));
+      set_root(context_id, root);
+    endtask
+
+    // uncaches the leaf lines, then caches A, C, D and E in that order, so the row pointer names A's way
+    // again, and leaves B's read outstanding with A's way reserved for it
+    task automatic set_group_victim(target_t group[$]);
+      line_addr_t b_line;
+      foreach (group[k])
+        store(line_of(group[k], 3), model.line_now(line_of(group[k], 3)));
+      wait_snoops();
+      for (int k = 0; k < 4; k++) begin
+        push_target(group[k]);
+        wait_quiet(5000, 20);
+      end
+      b_line = line_of(group[4], 3);
+      hold_line(b_line);
+      push_target(group[4]);
+      wait_read_of(b_line, reads_of(b_line));
+      tick(4);
+    endtask
+
+    // a lookup of A whose tag compare meets the cycle in which B's fill writes A's way
+    task automatic replaced_way_hit_test();
+      target_t group[$];
+      line_addr_t b_line;
+      longint accepted;
+      build_set_group(4'd12, group);
+      b_line = line_of(group[4], 3);
+      set_knobs(0, 100, 100, 6, 12);
+      // the fill comes 3 cycles after the release and A's leaf lookup reaches L2 20 cycles after its
+      // miss is taken, so offsets 10 to 24 place the fill from seven cycles before that L2 to seven after
+      for (int offset = 10; offset <= 24; offset++) begin
+        set_group_victim(group);
+        accepted = misses_accepted;
+        push_target(group[0]);
+        while (misses_accepted == accepted)
+          tick();
+        release_line(b_line, cycle + offset);
+        wait_quiet(5000, 10);
+      end
+    endtask
+
+    // a snoop to A around the fill of B into A's way, with B's install bound for A's filter way; a later
+    // store to B must then uncache B
+    task automatic filter_window_test();
+      target_t group[$];
+      line_addr_t a_line;
+      line_addr_t b_line;
+      longint beat;
+      int earlier;
+      build_set_group(4'd13, group);
+      a_line = line_of(group[0], 3);
+      b_line = line_of(group[4], 3);
+      set_knobs(0, 100, 100, 6, 12);
+      for (int offset = -6; offset <= 6; offset++) begin
+        set_group_victim(group);
+        beat = cycle + 8;
+        release_line(b_line, beat);
+        while (cycle < beat + offset)
+          tick();
+        snoop_only(a_line);
+        wait_snoops();
+        wait_quiet(5000, 10);
+        earlier = reads_of(b_line);
+        store_changed(group[4].context_id, group[4].vpn, 3);
+        wait_snoops();
+        push_target(group[4]);
+        wait_quiet(5000, 10);
+        if (reads_of(b_line) != earlier + 1)
+          fail($sformatf("filter window offset %0d: line B %010h read %0d times after a store to it, expected once",
+                         offset, b_line, reads_of(b_line) - earlier));
+      end
+    endtask
+
+    // a walk whose level-1 table lies in its level-0 line, with the install of that line held off by snoops
+    // to its filter set while the walk goes on; the line must end up cached once
+    task automatic same_line_test();
+      target_t target;
+      line_addr_t line;
+      line_addr_t other;
+      bit [31:0] root;
+      bit [31:0] level2_page;
+      bit [35:0] vpn;
+      int earlier;
+      root = new_page();
+      level2_page = new_page();
+      vpn = {6'd9, 3'd2, 6'd9, 3'd5, 6'd20, 3'd1, 6'd40, 3'd3};
+      target = path_on_pages(4'd14, vpn, root, root, level2_page, new_page());
+      set_root(4'd14, root);
+      line = line_of(target, 0);
+      if (line_of(target, 1) != line)
+        fail("same line case: level-1 line differs from level-0 line");
+      set_knobs(0, 100, 100, 6, 8);
+      for (int round = 0; round < 12; round++) begin
+        store(line, model.line_now(line));
+        wait_snoops();
+        earlier = reads_of(line);
+        hold_line(line);
+        push_target(target);
+        wait_read_of(line, earlier);
+        release_line(line, cycle + 4);
+        for (int k = 0; k < 2 * round; k++) begin
+          other = {random_data_line() & ~38'hff, line[7:0]};
+          if (other[15:8] == line[15:8])
+            other[8] = ~other[8];
+          snoop_only(other);
+          tick();
+        end
+        wait_quiet(5000, 10);
+        if (round == 0 && reads_of(line) != earlier + 1)
+          fail($sformatf("same line case: line %010h read %0d times by one walk with its install unhindered", line,
+                         reads_of(line) - earlier));
+        if (reads_of(line) > earlier + 2)
+          fail($sformatf("same line case: line %010h read %0d times by one walk", line, reads_of(line) - earlier));
+        // cached once: a second walk reads nothing, and after a store the line is read again
+        earlier = reads_of(line);
+        push_target(target);
+        wait_quiet(5000, 10);
+        if (reads_of(line) != earlier)
+          fail($sformatf("same line case round %0d: line %010h read again although cached", round, line));
+        store(line, with_entry(model.line_now(line), 3'd7, make_entry(1'b1, 4'(rng64()), 32'(rng64()))));
+        wait_snoops();
+        push_target(target);
+        wait_quiet(5000, 10);
+        if (reads_of(line) != earlier + 1)
+          fail($sformatf("same line case round %0d: line %010h read %0d times after a store to it, expected once",
+                         round, line, reads_of(line) - earlier));
+      end
+    endtask
+
     // 300 misses merged on one walk, a store to its leaf line in mid-drain with rsp_ready low
     task automatic long_merge_test(bit ready_low);
       target_t target;
@@ -1355,6 +1544,9 @@ module ptw_tb;
       fill_race_test();
       victim_race_test();
       replaced_line_test();
+      replaced_way_hit_test();
+      filter_window_test();
+      same_line_test();
       long_merge_test(1'b1);
       long_merge_test(1'b0);
 
@@ -1943,6 +2135,7 @@ module ptw_tb;
         if (trace)
           $display("trace %0d read id %02h line %010h", cycle, read.id, read.address);
         reads_issued++;
+        last_read_cycle[read.address] = cycle;
         if (reads_of_line.exists(read.address))
           reads_of_line[read.address]++;
         else
