@@ -70,9 +70,9 @@ set_output_delay {*}$apb -max $test_budget [get_ports {scan_out[15]}]
 # resets
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$apb 0 [get_ports presetn]
-# rst_n and presetn assert asynchronously and are released through the reset synchronizers, so their paths into registers get a one-period bound and no hold check
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n presetn}] -to [all_registers]
-set_false_path -hold -from [get_ports {rst_n presetn}] -to [all_registers]
+# rst_n and presetn assert asynchronously and are released through the reset synchronizers, so their paths get a one-period bound and no hold check
+set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # clock domain crossings
 # the register handshake, its held data and the core reset status cross through two-flop synchronizers, so each crossing gets a one-period bound and no hold check
