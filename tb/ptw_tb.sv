@@ -204,6 +204,7 @@ module ptw_tb;
   bit [7:0] ar_generation = 8'd0;
   bit ar_seen_since_reset = 1'b0;
   bit [1:0] ar_generation_before_reset;
+  int releases_since_read = 0;
   bit ar_waiting = 1'b0;
   longint ar_presented = 0;
   logic [66:0] ar_last;
@@ -773,7 +774,13 @@ module ptw_tb;
       rst_n = 1'b0;
       presetn = 1'b0;
       core_in_reset = 1'b1;
-      repeat (4) @(posedge pclk);
+      repeat (2) @(posedge pclk);
+      // the reset bypass of scan test holds both domains in reset as well
+      test_mode = 1'b1;
+      repeat (2) @(posedge pclk);
+      if (miss_ready !== 1'b0 || snp_ready !== 1'b0 || m_axi_rready !== 1'b0 || apb_pready !== 1'b0)
+        fail("a ready or pready high with both resets low and test_mode set");
+      test_mode = 1'b0;
       @(negedge pclk);
       presetn = 1'b1;
       @(negedge clk);
@@ -801,8 +808,12 @@ module ptw_tb;
     task automatic core_reset_assert();
       @(negedge clk);
       #(period_ns * 0.1);
-      ar_seen_before_reset = reads_issued > 0;
-      ar_generation_before_reset = ar_generation[1:0];
+      // resets with no read between them each advance the generation once more
+      if (ar_seen_since_reset || !ar_seen_before_reset) begin
+        ar_seen_before_reset = reads_issued > 0;
+        ar_generation_before_reset = ar_generation[1:0];
+        releases_since_read = 0;
+      end
       ar_seen_since_reset = 1'b0;
       rst_n = 1'b0;
       core_in_reset = 1'b1;
@@ -817,6 +828,7 @@ module ptw_tb;
       #(period_ns * 0.2);
       rst_n = 1'b1;
       reset_release_cycle = cycle;
+      releases_since_read++;
       fork
         begin
           tick(8);
@@ -898,6 +910,41 @@ module ptw_tb;
         if (reads_of(lines[3]) != leaf_reads + 1)
           fail($sformatf("leaf line %010h read %0d times by a walk and its full merges", lines[3],
                          reads_of(lines[3]) - leaf_reads));
+      end
+    endtask
+
+    // a miss that matches one walk at level 0 and a later walk at level 2 follows the deeper one, so the
+    // level-1 and level-2 lines that it shares with that walk are read once
+    task automatic deepest_follow_test();
+      target_t first;
+      target_t second;
+      target_t third;
+      line_addr_t lines[$];
+      int earlier[4];
+      set_knobs(0, 100, 100, 20, 30);
+      for (int round = 0; round < 4; round++) begin
+        first = make_target(4'd13, 36'(rng64()));
+        second = make_target(4'd13, vpn_near(first.vpn, 0));
+        third = make_target(4'd13, vpn_near(second.vpn, 2));
+        void'(model.path_lines(4'd13, second.vpn, lines));
+        for (int level = 0; level < 3; level++)
+          store(lines[level], model.line_now(lines[level]));
+        wait_snoops();
+        foreach (earlier[level])
+          earlier[level] = reads_of(lines[level]);
+        hold_line(lines[0]);
+        push_target(first);
+        wait_read_of(lines[0], earlier[0]);
+        push_target(second);
+        push_target(third);
+        wait_taken();
+        tick(10);
+        release_line(lines[0], cycle);
+        wait_quiet(5000, 10);
+        for (int level = 0; level < 3; level++)
+          if (reads_of(lines[level]) != earlier[level] + 1)
+            fail($sformatf("deepest follow round %0d: level-%0d line %010h read %0d times by three walks that share it",
+                           round, level, lines[level], reads_of(lines[level]) - earlier[level]));
       end
     endtask
 
@@ -1067,6 +1114,7 @@ module ptw_tb;
       check_cached(targets, "single walks");
 
       merge_levels_test();
+      deepest_follow_test();
       eviction_test();
       root_write_test();
       control_test();
@@ -1283,6 +1331,7 @@ module ptw_tb;
       target_t old_line;
       target_t newer[$];
       line_addr_t lines[$];
+      int earlier;
       bit [35:0] base;
       base = {6'd30, 9'd5, 9'd200, 9'd0};
       set_knobs(0, 100, 100, 6, 12);
@@ -1297,10 +1346,13 @@ module ptw_tb;
       end
       store_changed(old_line.context_id, old_line.vpn, 3);
       wait_snoops();
+      earlier = reads_of(line_of(old_line, 3));
       foreach (newer[i])
         push_target(newer[i]);
       push_target(old_line);
       wait_quiet();
+      if (reads_of(line_of(old_line, 3)) == earlier)
+        fail("replaced line: the stored line was not read again after the ack");
       // and once more with the old line cached again, stored while a newer one is being filled
       void'(model.path_lines(newer[0].context_id, newer[0].vpn, lines));
       store(lines[3], model.line_now(lines[3]));
@@ -1310,10 +1362,54 @@ module ptw_tb;
       wait_read_of(lines[3], reads_of(lines[3]));
       store_changed(old_line.context_id, old_line.vpn, 3);
       release_line(lines[3], cycle + 1);
+      wait_snoops();
+      earlier = reads_of(line_of(old_line, 3));
       wait_quiet();
       push_target(old_line);
       push_target(newer[0]);
       wait_quiet();
+      if (reads_of(line_of(old_line, 3)) == earlier)
+        fail("replaced line: the line stored during a fill of its set was not read again after the ack");
+    endtask
+
+    // a follower at level 0 while the leader's read of that line is out, with the install held off by
+    // snoops to its filter set; the follower waits for the install and the line is read once
+    task automatic follower_install_test();
+      target_t leader;
+      target_t follower;
+      line_addr_t line;
+      line_addr_t other;
+      longint accepted;
+      int earlier;
+      set_knobs(0, 100, 100, 6, 12);
+      for (int round = 0; round < 8; round++) begin
+        leader = make_target(4'd10, 36'(rng64()));
+        follower = make_target(4'd10, vpn_near(leader.vpn, 0));
+        line = line_of(leader, 0);
+        store(line, model.line_now(line));
+        wait_snoops();
+        earlier = reads_of(line);
+        hold_line(line);
+        push_target(leader);
+        wait_read_of(line, earlier);
+        accepted = misses_accepted;
+        push_target(follower);
+        while (misses_accepted == accepted)
+          tick();
+        tick(4);
+        release_line(line, cycle);
+        for (int k = 0; k < 3 * round; k++) begin
+          other = {random_data_line() & ~38'hff, line[7:0]};
+          if (other[15:8] == line[15:8])
+            other[8] = ~other[8];
+          snoop_only(other);
+          tick();
+        end
+        wait_quiet(5000, 10);
+        if (reads_of(line) != earlier + 1)
+          fail($sformatf("follower round %0d: shared level-0 line %010h read %0d times", round, line,
+                         reads_of(line) - earlier));
+      end
     endtask
 
     // a page with chosen PA[13:12], and a path on given pages under a root that no walk has used yet
@@ -1544,6 +1640,7 @@ module ptw_tb;
       fill_race_test();
       victim_race_test();
       replaced_line_test();
+      follower_install_test();
       replaced_way_hit_test();
       filter_window_test();
       same_line_test();
@@ -1722,6 +1819,38 @@ module ptw_tb;
       wait_quiet();
     endtask
 
+    // a core reset of three cycles placed over the core side of a pending access, from before the
+    // request reaches the core to after its acknowledge has left
+    task automatic short_reset_during_access();
+      bit [31:0] data;
+      bit slverr;
+      bit [31:0] old_root;
+      wait_quiet();
+      for (int delay = 0; delay < 12; delay++) begin
+        old_root = new_page();
+        set_root(4'd1, old_root);
+        fork
+          apb_access(1'b0, REG_ROOT + 12'd4, 32'd0, data, slverr);
+          begin
+            @(posedge apb_penable);
+            @(posedge pclk);
+            tick(delay);
+            core_reset(3);
+          end
+        join
+        if (slverr ? data != 32'd0 : (data != old_root && data != 32'd0))
+          fail($sformatf("read of ROOT[1] over a short core reset (delay %0d): pslverr %0d data %08h, root was %08h",
+                         delay, slverr, data, old_root));
+        while (core_in_reset)
+          tick();
+        tick(20);
+        apb_expect(REG_ROOT + 12'd4, 32'd0, 32'hffff_ffff, "ROOT[1] after a short core reset");
+      end
+      set_ctrl(1'b1, 4'b0011, 3'b000);
+      for (int c = 0; c < 15; c++)
+        set_root(4'(c), pool_root[c]);
+    endtask
+
     task automatic reset_test();
       bit [31:0] data;
       bit slverr;
@@ -1777,6 +1906,9 @@ module ptw_tb;
       for (int c = 0; c < 15; c++)
         set_root(4'(c), pool_root[c]);
       set_knobs(0, 100, 100, 10, 40);
+      random_traffic(200, 10, 0);
+      wait_quiet();
+      short_reset_during_access();
       random_traffic(200, 10, 0);
       wait_quiet();
     endtask
@@ -2122,8 +2254,9 @@ module ptw_tb;
           env.fail($sformatf("ARID walker %0d beyond %0d walkers", m_axi_arid[5:0], walkers));
         if (reset_release_cycle > reset_assert_cycle && ar_presented > reset_release_cycle && !ar_seen_since_reset) begin
           ar_seen_since_reset = 1'b1;
-          if (m_axi_arid[7:6] == ar_generation_before_reset && ar_seen_before_reset)
-            env.fail($sformatf("ARID generation %0d unchanged across a core reset", m_axi_arid[7:6]));
+          if (m_axi_arid[7:6] != 2'(ar_generation_before_reset + 2'(releases_since_read)) && ar_seen_before_reset)
+            env.fail($sformatf("ARID generation %0d after %0d core resets from generation %0d", m_axi_arid[7:6],
+                               releases_since_read, ar_generation_before_reset));
         end
         ar_generation = {6'd0, m_axi_arid[7:6]};
         read.id = m_axi_arid;
