@@ -948,6 +948,49 @@ module ptw_tb;
       end
     endtask
 
+    // more full merges than the miss buffer holds, onto walks whose leaf reads are held at the fabric:
+    // miss_ready falls, no miss is lost, and every merge is answered once the leaves return
+    task automatic full_buffer_test();
+      target_t targets[$];
+      line_addr_t leaves[$];
+      longint first_taken;
+      longint taken;
+      int still;
+      set_knobs(0, 100, 100, 6, 12);
+      for (int k = 0; k < 4; k++)
+        targets.push_back(make_target(4'(k), 36'(rng64())));
+      foreach (targets[i]) begin
+        push_target(targets[i]);
+        wait_quiet(5000, 10);
+        leaves.push_back(line_of(targets[i], 3));
+      end
+      foreach (leaves[i])
+        store(leaves[i], model.line_now(leaves[i]));
+      wait_snoops();
+      foreach (leaves[i])
+        hold_line(leaves[i]);
+      first_taken = misses_accepted;
+      foreach (targets[i])
+        push_target(targets[i]);
+      for (int n = 0; n < 600; n++)
+        push_miss(targets[n % 4].context_id, {targets[n % 4].vpn[35:3], 3'(rng64())}, 4'(rng64()), -1);
+      still = 0;
+      while (still < 200) begin
+        taken = misses_accepted;
+        tick();
+        still = (misses_accepted == taken) ? still + 1 : 0;
+      end
+      taken = misses_accepted - first_taken;
+      if (taken < 4 + 480 || taken > 4 + 512 + 2)
+        fail($sformatf("miss buffer full: %0d misses taken onto four held walks, expected 4 walks and about 512 merges",
+                       taken));
+      if (miss_ready !== 1'b0)
+        fail("miss buffer full: miss_ready high with misses waiting");
+      foreach (leaves[i])
+        release_line(leaves[i], cycle + 4 * i);
+      wait_quiet(20000, 10);
+    endtask
+
     task automatic eviction_test();
       target_t targets[$];
       target_t path;
@@ -1115,6 +1158,7 @@ module ptw_tb;
 
       merge_levels_test();
       deepest_follow_test();
+      full_buffer_test();
       eviction_test();
       root_write_test();
       control_test();
