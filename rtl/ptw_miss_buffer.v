@@ -188,12 +188,13 @@ module ptw_miss_buffer #(
         end
     end
 
-    // ready next cycle needs a free entry after this cycle's merge
+    // keep two entries free after this cycle's merge, since the merge being decided now is not seen
+    // here and would otherwise take the last entry from the merge that the ready admits
     always @(posedge clk) begin
         if (reset | clear) begin
             merge_ready <= 1'b0;
         end else begin
-            merge_ready <= (|free_count[9:1]) | (free_count[0] & ~merge_valid);
+            merge_ready <= (|free_count[9:2]) | (free_count[1] & (free_count[0] | ~merge_valid));
         end
     end
 
