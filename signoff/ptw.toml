@@ -1,11 +1,14 @@
-include = "signoff/ptw.limits.toml"
+include = ["signoff/ptw.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/ptw.v"
-def = "build/final/ptw.def"
-gds = "build/final/ptw.gds"
+synth = "$build/synth/ptw.v"
+def = "$build/final/ptw.def"
+gds = "$build/final/ptw.gds"
 
 [[mode]]
 name = "func"
@@ -18,22 +21,22 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
-lib = "build/macros/fakeram_256x128.lib"
+lib = "$build/macros/fakeram_256x128.lib"
 
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
-lib = "build/macros/fakeram7_64x256.lib"
+lib = "$build/macros/fakeram7_64x256.lib"
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
-lib = "build/macros/fakeram_256x64.lib"
+lib = "$build/macros/fakeram_256x64.lib"
 
 [[macro]]
 name = "fakeram7_256x34"
 model = ["models/fakeram7_256x34.v"]
-lib = "build/macros/fakeram7_256x34.lib"
+lib = "$build/macros/fakeram7_256x34.lib"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
