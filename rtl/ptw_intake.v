@@ -48,6 +48,7 @@ module ptw_intake #(
   reg [1:0] slot_valid_next;
 
   wire push = miss_valid && miss_ready;
+  wire [1:0] push_slot = {push && write_slot, push && !write_slot};
   wire head_valid = slot_valid[read_slot];
   wire [63:0] head = slot_data[read_slot];
   wire fire;
@@ -78,7 +79,8 @@ module ptw_intake #(
       slot_valid <= slot_valid_next;
       write_slot <= write_slot ^ push;
       read_slot <= read_slot ^ fire;
-      miss_ready <= enable && !bist_active && !(&slot_valid_next);
+      // full after this cycle unless a miss leaves, with the late decision joined last
+      miss_ready <= enable && !bist_active && (fire || !(&(slot_valid | push_slot)));
     end
   end
 
@@ -88,11 +90,27 @@ module ptw_intake #(
   wire [3:0] head_access = head[43:40];
   wire [19:0] head_tag = head[63:44];
 
-  // key compare against every walker, by level
-  wire [WALKERS-1:0] merge_candidate;
-  wire [WALKERS-1:0] follow_candidate;
-  wire [2*WALKERS-1:0] follow_depth;
+  // the allocation in flight stands for its walker, which is written at the end of this cycle
+  wire pending_level0 = alloc_valid && alloc_context == head_context && alloc_vpn[35:30] == head_vpn[35:30];
+  wire pending_level1 = pending_level0 && alloc_vpn[29:21] == head_vpn[29:21];
+  wire pending_level2 = pending_level1 && alloc_vpn[20:12] == head_vpn[20:12];
+  wire pending_level3 = pending_level2 && alloc_vpn[11:3] == head_vpn[11:3];
+
+  reg [WALKERS-1:0] pending_onehot;
   integer w;
+
+  always @(*) begin
+    for (w = 0; w < WALKERS; w = w + 1) begin
+      pending_onehot[w] = alloc_valid && alloc_walker == w[5:0];
+    end
+  end
+
+  // key compare against every walker, one match vector per level
+  wire [WALKERS-1:0] match3;
+  wire [WALKERS-1:0] match2;
+  wire [WALKERS-1:0] match1;
+  wire [WALKERS-1:0] match0;
+  wire [2*WALKERS-1:0] leader_level;
 
   genvar c;
   generate
@@ -103,73 +121,91 @@ module ptw_intake #(
       wire level1 = level0 && walker_k[26:18] == head_vpn[29:21];
       wire level2 = level1 && walker_k[17:9] == head_vpn[20:12];
       wire level3 = level2 && walker_k[8:0] == head_vpn[11:3];
-      wire deep2 = level2 && walker_l <= 2'd2;
-      wire deep1 = level1 && walker_l <= 2'd1;
-      wire deep0 = level0 && walker_l == 2'd0;
+      wire mergeable = walker_eligible[c] && !(last_line_valid && last_line_walker == c);
 
-      assign merge_candidate[c] = walker_eligible[c] && level3 && !(last_line_valid && last_line_walker == c);
-      assign follow_candidate[c] = walker_eligible[c] && (deep2 || deep1 || deep0);
-      assign follow_depth[2*c +: 2] = deep2 ? 2'd2 : (deep1 ? 2'd1 : 2'd0);
+      assign match3[c] = (mergeable && level3) || (pending_onehot[c] && pending_level3);
+      assign match2[c] = (walker_eligible[c] && level2 && walker_l <= 2'd2) || (pending_onehot[c] && pending_level2);
+      assign match1[c] = (walker_eligible[c] && level1 && walker_l <= 2'd1) || (pending_onehot[c] && pending_level1);
+      assign match0[c] = (walker_eligible[c] && level0 && walker_l == 2'd0) || (pending_onehot[c] && pending_level0);
+      assign leader_level[2*c +: 2] = pending_onehot[c] ? 2'd0 : walker_l;
     end
   endgenerate
 
-  // the allocation in flight stands for its walker, which is written at the end of this cycle
-  wire pending_level0 = alloc_valid && alloc_context == head_context && alloc_vpn[35:30] == head_vpn[35:30];
-  wire pending_level1 = pending_level0 && alloc_vpn[29:21] == head_vpn[29:21];
-  wire pending_level2 = pending_level1 && alloc_vpn[20:12] == head_vpn[20:12];
-  wire pending_level3 = pending_level2 && alloc_vpn[11:3] == head_vpn[11:3];
-  wire [1:0] pending_depth = pending_level2 ? 2'd2 : (pending_level1 ? 2'd1 : 2'd0);
+  // lowest index at each level, in parallel
+  wire [WALKERS-1:0] first3;
+  wire [WALKERS-1:0] first2;
+  wire [WALKERS-1:0] first1;
+  wire [WALKERS-1:0] first0;
+  wire found3;
+  wire found2;
+  wire found1;
+  wire found0;
 
-  // first candidates
-  wire [WALKERS-1:0] merge_first;
-  wire merge_found;
-  wire [WALKERS-1:0] follow_first;
-  wire follow_found;
-
-  ptw_first_one #(.N(WALKERS)) u_merge_first (
-    .request(merge_candidate),
-    .first(merge_first),
-    .found(merge_found)
+  ptw_first_one #(.N(WALKERS)) u_first3 (
+    .request(match3),
+    .first(first3),
+    .found(found3)
   );
 
-  ptw_first_one #(.N(WALKERS)) u_follow_first (
-    .request(follow_candidate),
-    .first(follow_first),
-    .found(follow_found)
+  ptw_first_one #(.N(WALKERS)) u_first2 (
+    .request(match2),
+    .first(first2),
+    .found(found2)
   );
 
-  reg [5:0] merge_index;
-  reg [5:0] follow_index;
-  reg [1:0] follow_index_depth;
-  reg [1:0] follow_index_level;
+  ptw_first_one #(.N(WALKERS)) u_first1 (
+    .request(match1),
+    .first(first1),
+    .found(found1)
+  );
+
+  ptw_first_one #(.N(WALKERS)) u_first0 (
+    .request(match0),
+    .first(first0),
+    .found(found0)
+  );
+
+  reg [5:0] index3;
+  reg [5:0] index2;
+  reg [5:0] index1;
+  reg [5:0] index0;
+  reg [1:0] level_at2;
+  reg [1:0] level_at1;
+  reg [1:0] level_at0;
 
   always @(*) begin
-    merge_index = 6'd0;
-    follow_index = 6'd0;
-    follow_index_depth = 2'd0;
-    follow_index_level = 2'd0;
+    index3 = 6'd0;
+    index2 = 6'd0;
+    index1 = 6'd0;
+    index0 = 6'd0;
+    level_at2 = 2'd0;
+    level_at1 = 2'd0;
+    level_at0 = 2'd0;
     for (w = 0; w < WALKERS; w = w + 1) begin
-      merge_index = merge_index | ({6{merge_first[w]}} & w[5:0]);
-      follow_index = follow_index | ({6{follow_first[w]}} & w[5:0]);
-      follow_index_depth = follow_index_depth | ({2{follow_first[w]}} & follow_depth[2*w +: 2]);
-      follow_index_level = follow_index_level | ({2{follow_first[w]}} & walker_level[2*w +: 2]);
+      index3 = index3 | ({6{first3[w]}} & w[5:0]);
+      index2 = index2 | ({6{first2[w]}} & w[5:0]);
+      index1 = index1 | ({6{first1[w]}} & w[5:0]);
+      index0 = index0 | ({6{first0[w]}} & w[5:0]);
+      level_at2 = level_at2 | ({2{first2[w]}} & leader_level[2*w +: 2]);
+      level_at1 = level_at1 | ({2{first1[w]}} & leader_level[2*w +: 2]);
+      level_at0 = level_at0 | ({2{first0[w]}} & leader_level[2*w +: 2]);
     end
   end
+
+  // deepest level decides
+  wire any_merge = found3;
+  wire any_follow = found2 || found1 || found0;
+  wire [5:0] follow_index = found2 ? index2 : (found1 ? index1 : index0);
+  wire [1:0] follow_depth = found2 ? 2'd2 : (found1 ? 2'd1 : 2'd0);
+  wire [1:0] follow_leader_level = found2 ? level_at2 : (found1 ? level_at1 : level_at0);
 
   // preselected free walker
   reg [WALKERS-1:0] pick;
   reg [5:0] pick_index;
   reg pick_valid;
-  reg [WALKERS-1:0] pending_onehot;
   reg [5:0] next_pick_index;
   wire [WALKERS-1:0] next_pick;
   wire next_pick_found;
-
-  always @(*) begin
-    for (w = 0; w < WALKERS; w = w + 1) begin
-      pending_onehot[w] = alloc_valid && alloc_walker == w[5:0];
-    end
-  end
 
   ptw_first_one #(.N(WALKERS)) u_free_first (
     .request(~walker_busy & ~pick & ~pending_onehot),
@@ -185,8 +221,6 @@ module ptw_intake #(
   end
 
   // merge or allocate
-  wire any_merge = merge_found || pending_level3;
-  wire any_follow = follow_found || pending_level0;
   wire fire_merge = head_valid && any_merge && merge_ready;
   wire fire_alloc = head_valid && !any_merge && pick_valid;
 
@@ -219,28 +253,23 @@ module ptw_intake #(
     end
   end
 
+  // decision data loads every cycle without an enable, because every reader qualifies it with
+  // merge_valid or alloc_valid
   always @(posedge clk) begin
-    if (fire_merge) begin
-      merge_walker <= merge_found ? merge_index : alloc_walker;
-      merge_tag <= head_tag;
-      merge_access <= head_access;
-      merge_vpn_low <= head_vpn[2:0];
-    end
-  end
-
-  always @(posedge clk) begin
-    if (fire_alloc) begin
-      alloc_walker <= pick_index;
-      alloc_vpn <= head_vpn;
-      alloc_context <= head_context;
-      alloc_tag <= head_tag;
-      alloc_access <= head_access;
-      alloc_root <= root_table[32*head_context +: 32];
-      alloc_follow <= any_follow;
-      alloc_leader <= follow_found ? follow_index : alloc_walker;
-      alloc_follow_level <= follow_found ? follow_index_depth : pending_depth;
-      alloc_leader_level <= follow_found ? follow_index_level : 2'd0;
-    end
+    merge_walker <= index3;
+    merge_tag <= head_tag;
+    merge_access <= head_access;
+    merge_vpn_low <= head_vpn[2:0];
+    alloc_walker <= pick_index;
+    alloc_vpn <= head_vpn;
+    alloc_context <= head_context;
+    alloc_tag <= head_tag;
+    alloc_access <= head_access;
+    alloc_root <= root_table[32*head_context +: 32];
+    alloc_follow <= any_follow;
+    alloc_leader <= follow_index;
+    alloc_follow_level <= follow_depth;
+    alloc_leader_level <= follow_leader_level;
   end
 
   assign idle = !(|slot_valid) && !merge_valid && !alloc_valid;
