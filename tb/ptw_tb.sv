@@ -205,6 +205,7 @@ module ptw_tb;
   bit ar_seen_since_reset = 1'b0;
   bit [1:0] ar_generation_before_reset;
   int releases_since_read = 0;
+  int ar_held_resets = 0;
   bit ar_waiting = 1'b0;
   longint ar_presented = 0;
   logic [66:0] ar_last;
@@ -234,6 +235,7 @@ module ptw_tb;
   bit [31:0] pool_root[16];
   bit ar_seen_before_reset = 1'b0;
   longint watchdog_cycles = 400000;
+  int parked = 0;
   bit trace = 1'b0;
 
   // the liveness pass of Verilator 5.046 loses a write to a local variable when a method call or a
@@ -633,10 +635,33 @@ module ptw_tb;
     endtask
 
     function automatic bit quiet();
-      return misses_accepted == misses_pushed && model.outstanding.size() == 0 && !miss_valid &&
+      return misses_accepted == misses_pushed && model.outstanding.size() == parked && !miss_valid &&
              snoop_queue.size() == 0 && !snp_valid && ack_queue.size() == 0 &&
-             reads.size() == 0 && !m_axi_rvalid && rsp_valid !== 1'b1 && m_axi_arvalid !== 1'b1;
+             reads.size() == parked && !m_axi_rvalid && rsp_valid !== 1'b1 && m_axi_arvalid !== 1'b1;
     endfunction
+
+    // walks of context 15 (root 0) parked on held level-0 reads take the lowest walker indices, so that
+    // the walks of a directed case run on higher ones
+    task automatic park_walkers(int count);
+      for (int k = 0; k < count; k++)
+        snoop_only({32'd0, 6'(k)});
+      wait_snoops();
+      for (int k = 0; k < count; k++) begin
+        hold_line({32'd0, 6'(k)});
+        push_miss(4'd15, {6'(k), 30'(rng64())}, 4'd0);
+      end
+      wait_taken();
+      while (reads.size() < count)
+        tick();
+      parked = count;
+    endtask
+
+    task automatic release_parked();
+      for (int k = 0; k < parked; k++)
+        release_line({32'd0, 6'(k)}, cycle);
+      parked = 0;
+      wait_quiet(5000, 2);
+    endtask
 
     task automatic dump_state();
       int shown;
@@ -1277,13 +1302,18 @@ module ptw_tb;
     // a store to a line that the walk finds in the cache, swept over the lookup stages
     task automatic lookup_race_test();
       target_t target;
+      line_addr_t lines[$];
       longint accepted;
+      int earlier;
       target = make_target(4'd7, 36'(rng64()));
       set_knobs(0, 100, 100, 6, 12);
       for (int level = 0; level < 4; level++)
         for (int delay = 0; delay <= 14; delay++) begin
           push_target(target);
           wait_quiet(5000, 10);
+          park_walkers((15 * level + delay) % (walkers - 1));
+          void'(model.path_lines(target.context_id, target.vpn, lines));
+          earlier = reads_of(lines[level]);
           accepted = misses_accepted;
           push_target(target);
           push_miss(target.context_id, vpn_near(target.vpn, 3), 4'd0);
@@ -1294,6 +1324,10 @@ module ptw_tb;
           wait_quiet(5000, 2);
           push_target(target);
           wait_quiet(5000, 2);
+          if (reads_of(lines[level]) != earlier + 1)
+            fail($sformatf("lookup race level %0d delay %0d: stored line %010h read %0d times, expected once", level,
+                           delay, lines[level], reads_of(lines[level]) - earlier));
+          release_parked();
         end
     endtask
 
@@ -1309,6 +1343,7 @@ module ptw_tb;
         for (int offset = -4; offset <= 6; offset++) begin
           push_target(target);
           wait_quiet(5000, 10);
+          park_walkers((11 * level + offset + 4 + 2 * level) % (walkers - 1));
           // uncache the line with a store, then fetch it again with the beat placed at a known cycle
           void'(model.path_lines(target.context_id, target.vpn, lines));
           store(lines[level], model.line_now(lines[level]));
@@ -1329,7 +1364,42 @@ module ptw_tb;
           if (!last_read_cycle.exists(lines[level]) || last_read_cycle[lines[level]] <= handshake)
             fail($sformatf("fill race level %0d offset %0d: line %010h not read again after the store at %0d",
                            level, offset, lines[level], handshake));
+          release_parked();
         end
+    endtask
+
+    // a store to the line that a walk is fetching, with the walk on each walker index in turn: the beat
+    // is dropped and the line read again
+    task automatic discard_test();
+      target_t target;
+      line_addr_t lines[$];
+      int earlier;
+      int level;
+      target = make_target(4'd8, 36'(rng64()));
+      set_knobs(0, 100, 100, 6, 12);
+      for (int index = 0; index < walkers; index++) begin
+        level = index % 4;
+        push_target(target);
+        wait_quiet(5000, 10);
+        park_walkers(index);
+        void'(model.path_lines(target.context_id, target.vpn, lines));
+        store(lines[level], model.line_now(lines[level]));
+        wait_snoops();
+        earlier = reads_of(lines[level]);
+        hold_line(lines[level]);
+        push_target(target);
+        wait_read_of(lines[level], earlier);
+        store_changed(target.context_id, target.vpn, level);
+        wait_snoops();
+        release_line(lines[level], cycle);
+        wait_quiet(5000, 2);
+        push_target(target);
+        wait_quiet(5000, 2);
+        if (reads_of(lines[level]) != earlier + 2)
+          fail($sformatf("discard on walker slot %0d: line %010h read %0d times around a store to it, expected twice",
+                         index, lines[level], reads_of(lines[level]) - earlier));
+        release_parked();
+      end
     endtask
 
     // a fill into the victim way while walks hit the line that way still holds
@@ -1531,6 +1601,87 @@ module ptw_tb;
     endtask
 
     // a lookup of A whose tag compare meets the cycle in which B's fill writes A's way
+    // followers that share a level with their leader while the leader fetches that level's line: the
+    // lines they share are read once
+    task automatic deep_follower_test();
+      target_t leader;
+      target_t follower;
+      line_addr_t lines[$];
+      int earlier[3];
+      set_knobs(0, 100, 100, 8, 14);
+      for (int round = 0; round < 8; round++) begin
+        leader = make_target(4'd11, 36'(rng64()));
+        follower = make_target(4'd11, vpn_near(leader.vpn, 1 + round % 2));
+        void'(model.path_lines(4'd11, leader.vpn, lines));
+        for (int level = 0; level < 3; level++)
+          store(lines[level], model.line_now(lines[level]));
+        wait_snoops();
+        foreach (earlier[level])
+          earlier[level] = reads_of(lines[level]);
+        hold_line(lines[0]);
+        push_target(leader);
+        wait_read_of(lines[0], earlier[0]);
+        push_target(follower);
+        wait_taken();
+        tick(4);
+        release_line(lines[0], cycle);
+        wait_quiet(5000, 10);
+        for (int level = 0; level <= 1 + round % 2; level++)
+          if (reads_of(lines[level]) != earlier[level] + 1)
+            fail($sformatf("follower at level %0d: level-%0d line %010h read %0d times", 1 + round % 2, level,
+                           lines[level], reads_of(lines[level]) - earlier[level]));
+      end
+    endtask
+
+    // leaders held at level 1 with followers that share only their level-0 lines, over many splits of
+    // the walkers: each follower walks on alone once its leader has consumed the level-0 line
+    task automatic follower_progress_test();
+      target_t leaders[$];
+      target_t followers[$];
+      int waited;
+      set_knobs(0, 100, 100, 6, 10);
+      for (int split = 1; split < walkers; split += 2) begin
+        leaders.delete();
+        followers.delete();
+        for (int k = 0; k < split; k++)
+          leaders.push_back(make_target(4'(k % 12), 36'(rng64())));
+        for (int k = split; k < walkers; k++)
+          followers.push_back(make_target(leaders[k % split].context_id, vpn_near(leaders[k % split].vpn, 0)));
+        wait_snoops();
+        foreach (leaders[i]) begin
+          store(line_of(leaders[i], 0), model.line_now(line_of(leaders[i], 0)));
+          store(line_of(leaders[i], 1), model.line_now(line_of(leaders[i], 1)));
+        end
+        wait_snoops();
+        foreach (leaders[i]) begin
+          hold_line(line_of(leaders[i], 0));
+          hold_line(line_of(leaders[i], 1));
+        end
+        foreach (leaders[i])
+          push_target(leaders[i]);
+        wait_taken();
+        foreach (leaders[i])
+          wait_read_of(line_of(leaders[i], 0), reads_of(line_of(leaders[i], 0)) - 1);
+        foreach (followers[i])
+          push_target(followers[i]);
+        wait_taken();
+        tick(4);
+        foreach (leaders[i])
+          release_line(line_of(leaders[i], 0), cycle);
+        waited = 0;
+        while (model.outstanding.size() > leaders.size() && waited < 3000) begin
+          tick();
+          waited++;
+        end
+        if (model.outstanding.size() > leaders.size())
+          fail($sformatf("%0d leaders held at level 1: %0d of %0d followers not answered", split,
+                         model.outstanding.size() - leaders.size(), followers.size()));
+        foreach (leaders[i])
+          release_line(line_of(leaders[i], 1), cycle);
+        wait_quiet(8000, 10);
+      end
+    endtask
+
     task automatic replaced_way_hit_test();
       target_t group[$];
       line_addr_t b_line;
@@ -1682,9 +1833,12 @@ module ptw_tb;
       snoop_hit_test();
       lookup_race_test();
       fill_race_test();
+      discard_test();
       victim_race_test();
       replaced_line_test();
       follower_install_test();
+      deep_follower_test();
+      follower_progress_test();
       replaced_way_hit_test();
       filter_window_test();
       same_line_test();
@@ -1827,7 +1981,13 @@ module ptw_tb;
         snoop_only(random_data_line());
       while (snoop_queue.size() > 0)
         tick();
+      // an AR presented at the reset and held through it by arready low
+      arready_pct = 0;
+      for (int k = 0; k < 40 && m_axi_arvalid !== 1'b1; k++)
+        tick();
       tick(round % 3);
+      if (m_axi_arvalid === 1'b1)
+        ar_held_resets++;
 
       // a miss for context 15, whose root is the reset value, and a snoop stay presented through the reset
       core_reset_assert();
@@ -1850,6 +2010,7 @@ module ptw_tb;
         tick();
       core_reset_release();
       first_cycle_after_core_reset();
+      arready_pct = 80;
 
       tick(40);
       apb_read(REG_CTRL, data);
@@ -1905,6 +2066,8 @@ module ptw_tb;
       build_pool(200, 0, 14);
       for (int round = 0; round < 5; round++)
         core_reset_round(round);
+      if (ar_held_resets < 3)
+        fail($sformatf("an AR was presented at only %0d of 5 core resets", ar_held_resets));
 
       // APB reset alone, in mid-traffic and in mid-access
       set_knobs(0, 90, 90, 10, 40);
@@ -1964,6 +2127,7 @@ module ptw_tb;
       wait_quiet();
       set_ctrl(1'b0, 4'b0011, 3'b000);
       apb_expect(REG_STATUS, 32'h1, 32'h3, "STATUS before BIST");
+      snoop_ready_low = -1;
       apb_write(REG_BIST_CTRL, 32'h1);
       apb_read(REG_STATUS, data);
       if (!data[1])
@@ -1986,6 +2150,9 @@ module ptw_tb;
       if (data[3] != (expected_fail != 9'd0))
         fail($sformatf("STATUS %08h: BIST_FAIL %0d, expected %0d", data, data[3], expected_fail != 9'd0));
       apb_expect(REG_BIST_RESULT, 32'(expected_fail), 32'h1ff, "BIST_RESULT");
+      // snp_ready is low for the whole March C- run of ten passes over 256 addresses
+      if (snoop_ready_low < 2560 || snoop_ready_low > 2600)
+        fail($sformatf("snp_ready low for %0d cycles over the BIST run, expected 2560 to 2600", snoop_ready_low));
       wait_snoops();
       set_ctrl(1'b1, 4'b0011, 3'b000);
     endtask
@@ -2395,6 +2562,21 @@ module ptw_tb;
     end else
       rsp_waiting = 1'b0;
     rsp_ready <= checks_on && !rsp_hold && chance(rsp_ready_pct);
+  end
+
+  // length of the last snp_ready low period outside reset
+  longint snoop_ready_fell = 0;
+  longint snoop_ready_low = -1;
+  logic snoop_ready_last = 1'b0;
+
+  always @(posedge clk) begin
+    if (checks_on && !core_in_reset) begin
+      if (snoop_ready_last === 1'b1 && snp_ready === 1'b0)
+        snoop_ready_fell = cycle;
+      if (snoop_ready_last === 1'b0 && snp_ready === 1'b1)
+        snoop_ready_low = cycle - snoop_ready_fell;
+    end
+    snoop_ready_last = snp_ready;
   end
 
   // readies in reset, unknown control outputs
