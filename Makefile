@@ -14,7 +14,7 @@ CELL_LIBS := $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.g
 	$(ASAP7_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(ASAP7_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 MACRO_LIBS := $(foreach name,fakeram_256x128 fakeram7_64x256 fakeram_256x64 fakeram7_256x34,$(ASAP7_LIB)/$(name).lib)
 
-.PHONY: bench ci macros synth floorplan scan place repair detail image flow sizing ci-flow setup-check equivalence early check-floorplan check-placed check-cases model clean-flow
+.PHONY: bench ci signoff synth floorplan scan place repair detail image flow sizing ci-flow setup-check equivalence early check-floorplan check-placed check-cases model clean-flow
 
 # synthesis
 synth: $(BUILD)/synth/ptw.v
@@ -91,13 +91,8 @@ equivalence: $(BUILD)/place/ptw.odb
 	$(call equivalence,$(EQUIVALENCE_DIR),$(CELL_LIBS) $(MACRO_LIBS))
 	tail -3 $(BUILD)/equivalence/log
 
-# SRAM views without their own power, for the drop analysis, where the sign-off configuration names them
-macros: $(addprefix build/macros/,$(notdir $(MACRO_LIBS)))
-build/macros/%.lib: $(ASAP7_LIB)/%.lib scripts/macro_views.tcl
-	tclsh scripts/macro_views.tcl $(@D) $<
-
-early: $(BUILD)/place/ptw.odb macros
-	signoff run signoff/ptw.toml --early $(BUILD)/place/ptw.def
+early: $(BUILD)/place/ptw.odb macro-libs
+	signoff run signoff/ptw.toml -D build=$(BUILD) --early $(BUILD)/place/ptw.def
 
 # own check on bad inputs: each must fail
 check-cases: $(BUILD)/place/ptw.odb
@@ -121,6 +116,10 @@ bench:
 # the checks of every landing
 ci:
 	bash scripts/ci.sh
+
+# a clean build to GDS, the whole sign-off run and the own checks
+signoff:
+	bash scripts/signoff.sh
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/place $(BUILD)/repair $(BUILD)/detail $(BUILD)/equivalence

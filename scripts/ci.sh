@@ -1,37 +1,9 @@
 #!/bin/bash
-# runs each CI step, and holds an own check that fails to its row in signoff/pending
+# the checks of every landing
 set -u
 cd "$(dirname "$0")/.."
-
 log_dir=build/ci
-rm -rf "$log_dir"
-mkdir -p "$log_dir"
-passed=0
-failed=0
-listed=0
-
-# a key without a colon in signoff/pending names an own check that is a known miss
-pending_row() {
-  grep -E "^$1[[:space:]]" signoff/pending 2>/dev/null | head -1
-}
-
-step() {
-  local key=$1
-  shift
-  local started=$SECONDS
-  if "$@" > "$log_dir/$key.log" 2>&1; then
-    echo "PASS     $key ($((SECONDS - started)) s)"
-    passed=$((passed + 1))
-  elif row=$(pending_row "$key") && [ -n "$row" ]; then
-    echo "PENDING  $key ($((SECONDS - started)) s): ${row#"$key"}"
-    tail -5 "$log_dir/$key.log" | sed 's/^/         /'
-    listed=$((listed + 1))
-  else
-    echo "FAIL     $key ($((SECONDS - started)) s)"
-    tail -30 "$log_dir/$key.log" | sed 's/^/         /'
-    failed=$((failed + 1))
-  fi
-}
+source scripts/steps.sh
 
 # function: lock, design, bench and mutants by the sign-off command
 step function signoff run signoff/ptw.toml --only lock,design,bench,mutants --out build/signoff/ci_function
@@ -50,6 +22,4 @@ step check-cases make check-cases
 step scan-shift make scan-shift SCAN_NETLIST=build/place/ptw.v
 step check-cases-sim make check-cases-sim SCAN_NETLIST=build/place/ptw.v
 
-echo "ci: $passed passed, $failed failed, $listed pending"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary ci

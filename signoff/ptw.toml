@@ -81,3 +81,13 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen", "m_axi_arsize", "m_axi_arburst"]
+reason = "every read is one 64-byte INCR beat, so length, size and burst are fixed by the AXI4 read port's definition"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rresp[0]", "snp_data[0]", "snp_data[1]"]
+reason = "EXOKAY is taken as OKAY, so only rresp[1] tells an error; snoops filter by line, so PA[5:4] of the store address are not used"

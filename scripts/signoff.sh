@@ -1,0 +1,28 @@
+#!/bin/bash
+# a build from synthesis to GDS and views, the whole sign-off run, and the own checks
+set -u
+cd "$(dirname "$0")/.."
+log_dir=build/signoff_steps
+source scripts/steps.sh
+
+# layout and views
+step backend make backend
+step views make views
+step macro-libs make macro-libs
+
+# the sign-off command, every check
+step signoff signoff run signoff/ptw.toml --out build/signoff/ptw
+
+# own checks on the final layout and the RTL
+step four-state make four-state
+step scan-shift make scan-shift SCAN_NETLIST=build/final/ptw.v
+step clock-skew make clock-skew
+step vt-mix make vt-mix
+step check-placed make check-placed
+
+# own checks fail on their bad inputs
+step check-cases make check-cases
+step check-backend-cases make check-backend-cases
+step check-cases-sim make check-cases-sim SCAN_NETLIST=build/final/ptw.v
+
+summary signoff
