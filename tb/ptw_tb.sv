@@ -1790,6 +1790,14 @@ module ptw_tb;
       end
     endtask
 
+    function automatic line_t new_leaf_entries(line_t data);
+      line_t result;
+      result = data;
+      for (int k = 0; k < 8; k++)
+        result = with_entry(result, 3'(k), make_entry(1'b1, 4'(rng64()) | 4'b0001, 32'(rng64())));
+      return result;
+    endfunction
+
     // 300 misses merged on one walk, a store to its leaf line in mid-drain with rsp_ready low
     task automatic long_merge_test(bit ready_low);
       target_t target;
@@ -1817,9 +1825,9 @@ module ptw_tb;
       rsp_hold = 1'b0;
       while (replies < replies_before + 120)
         tick();
+      // one store, so that one abort meets the replies waiting in the reply unit
       rsp_hold = ready_low;
-      for (int k = 0; k < 8; k++)
-        store(lines[3], with_entry(model.line_now(lines[3]), 3'(k), make_entry(1'b1, 4'(rng64()) | 4'b0001, 32'(rng64()))));
+      store(lines[3], new_leaf_entries(model.line_now(lines[3])));
       wait_snoops();
       tick(20);
       rsp_hold = 1'b0;
