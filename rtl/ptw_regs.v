@@ -139,11 +139,15 @@ module ptw_regs #(
   end
 
   // read multiplexer
+  integer index;
   always @* begin
     read_data = 32'd0;
-    if (root_selected)
-      read_data = root_table[32*root_context +: 32];
-    else begin
+    if (root_selected) begin
+      for (index = 0; index < 16; index = index + 1) begin
+        if (root_context == index[3:0])
+          read_data = root_table[32*index +: 32];
+      end
+    end else begin
       case (hold_addr)
         CTRL: read_data = {21'd0, ctrl_arprot, ctrl_arcache, 3'd0, ctrl_enable};
         STATUS: read_data = {28'd0, |bist_fail, bist_done, bist_busy, core_idle};
@@ -199,11 +203,14 @@ module ptw_regs #(
   end
 
   // roots
+  integer context_index;
   always @(posedge clk) begin
-    if (reset)
-      root_table <= {16*32{1'b0}};
-    else if (perform && hold_write && root_selected)
-      root_table[32*root_context +: 32] <= hold_wdata;
+    for (context_index = 0; context_index < 16; context_index = context_index + 1) begin
+      if (reset)
+        root_table[32*context_index +: 32] <= 32'd0;
+      else if (perform && hold_write && root_selected && root_context == context_index[3:0])
+        root_table[32*context_index +: 32] <= hold_wdata;
+    end
   end
 
 endmodule
