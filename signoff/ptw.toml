@@ -91,3 +91,35 @@ reason = "every read is one 64-byte INCR beat, so length, size and burst are fix
 what = "unread_input"
 names = ["m_axi_rresp[0]", "snp_data[0]", "snp_data[1]"]
 reason = "EXOKAY is taken as OKAY, so only rresp[1] tells an error; snoops filter by line, so PA[5:4] of the store address are not used"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.meta", "u_core_reset.held"]
+reason = "the core reset pin asserts asynchronously and is released through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.meta", "u_apb_reset.held"]
+reason = "the APB reset pin asserts asynchronously and is released through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset.held"]
+reason = "the synchronized APB reset enters the core domain through a two-flop synchronizer, where it clears a presented AR at power-on"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs.acknowledge", "u_regs.reset_status", "u_regs.u_core_reset_sync.q"]
+reason = "the register handshake's request and acknowledge, the core reset status and its return each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_addr", "u_regs.hold_write", "u_regs.hold_wdata"]
+reason = "held by the APB side while the request is up, and read by the core side only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata", "u_regs.core_error"]
+reason = "held by the core side while the acknowledge is up, and read by the APB side only after the synchronized acknowledge"
