@@ -1970,6 +1970,7 @@ module ptw_tb;
     task automatic core_reset_round(int round);
       bit [31:0] data;
       bit slverr;
+      line_addr_t old_lines[$];
       target_t first;
       bit [35:0] vpn;
 
@@ -1996,6 +1997,13 @@ module ptw_tb;
       tick(round % 3);
       if (m_axi_arvalid === 1'b1)
         ar_held_resets++;
+
+      // beats of the reads made before the reset come back only once new walks wait for their own
+      old_lines.delete();
+      foreach (reads[i]) begin
+        old_lines.push_back(reads[i].address);
+        hold_line(reads[i].address);
+      end
 
       // a miss for context 15, whose root is the reset value, and a snoop stay presented through the reset
       core_reset_assert();
@@ -2028,6 +2036,13 @@ module ptw_tb;
       for (int c = 0; c < 15; c++)
         set_root(4'(c), pool_root[c]);
       set_knobs(0, 100, 100, 10, 40);
+      fork
+        begin
+          tick(60 + 10 * round);
+          foreach (old_lines[i])
+            release_line(old_lines[i], cycle);
+        end
+      join_none
       random_traffic(300, 10, 1);
       wait_quiet();
     endtask
