@@ -13,6 +13,8 @@ const
   FIX_FOLLOW_AFTER_INSTALL: true;
   -- an install is dropped when its line is valid in another way
   FIX_INSTALL_DROP: true;
+  -- an install left over from an aborted or reallocated walk releases no follower
+  FIX_ORPHAN_INSTALL: true;
   -- the filter names only cached lines (the specification's exact contents)
   CHECK_EXACT_FILTER: true;
 
@@ -72,6 +74,7 @@ type
     way: way_t;
     stale: boolean;
     owner: walker_t;
+    orphan: boolean;
   end;
 
   snoop_r: record
@@ -214,12 +217,19 @@ end;
 
 procedure drop_install();
 var owner: walker_t;
+var orphan: boolean;
 begin
   owner := install.owner;
+  orphan := install.orphan;
   release_way(install.way);
   undefine install;
   install.valid := false;
-  if FIX_FOLLOW_AFTER_INSTALL then release_followers(owner); endif;
+  if FIX_FOLLOW_AFTER_INSTALL & !(FIX_ORPHAN_INSTALL & orphan) then
+    assert !orphan
+           | !exists f: walker_t do walker[f].phase = FOLLOW & walker[f].leader = owner endexists
+      "follower released by an install of an earlier walk";
+    release_followers(owner);
+  endif;
 end;
 
 -- an unreserved invalid way keeps nothing the model needs
@@ -264,6 +274,7 @@ begin
     release_way(walker[w].way);
   endif;
   release_followers(w);
+  if install_of(w) then install.orphan := true; endif;
   walker[w].phase := LOOKUP;
   walker[w].consumed := 0;
   walker[w].has_leader := false;
@@ -275,6 +286,7 @@ end;
 
 procedure start_walk(w: walker_t; k: kind_t);
 begin
+  if install_of(w) then install.orphan := true; endif;
   walker[w].kind := k;
   walker[w].consumed := 0;
   walker[w].has_way := false;
@@ -405,6 +417,7 @@ ruleset w: walker_t; g: gen_t; fault: fault_t do
           install.way := v;
           install.stale := beat.stale;
           install.owner := w;
+          install.orphan := false;
           buffered := true;
         endif;
       endif;

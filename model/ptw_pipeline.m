@@ -1,33 +1,47 @@
 const
   WALKER_COUNT: 2;
   WAY_COUNT: 2;
+  FILTER_WAYS: 2;
   SNOOPS_IN_FLIGHT: 1;
-  -- walk shapes, 1 or 2 (see line_of)
-  KINDS: 1;
+  COMPLETION_SLOTS: 1;
+  -- cycles a fill waits for the data SRAMs before it takes them from the hits;
+  -- 0 lets the fill take them in any cycle it waits (covers every bound)
+  FILL_WAIT: 0;
+  BUS_ERRORS: false;
+  NOT_PRESENT_FAULTS: false;
+  FOLLOWERS: true;
+  -- the reply port may hold a queued walk for any number of cycles
+  RSP_STALLS: false;
+  -- misses and stores between two quiescent states
+  MISS_BUDGET: 2;
+  STORE_BUDGET: 1;
 
-  -- an install whose line meets a snoop in S1, S2 or S3 is cancelled then
-  FIX_INSTALL_SNOOP_WINDOW: true;
-  -- a hit that loses the data SRAMs to a fill repeats from L0
+  -- a hit that loses the data SRAMs to a waited-out fill repeats from L0
   FIX_HIT_REPEAT: true;
-  -- the L2 compare sees the valid clear of a fill in the same cycle
-  FIX_FILL_BYPASS: true;
-  -- a filter way is not written while a snoop in S2 or S3 may clear it
+  -- completions in L3 and L4 hold completion room
+  FIX_ROOM_HELD: true;
+  -- S3 compares the install buffer as it is then, not as it was in S1
+  FIX_INSTALL_SNOOP_WINDOW: true;
+  -- no install write while a snoop to its filter set is in S1, S2 or S3
   FIX_FILTER_WRITE_WINDOW: true;
+  -- an install left over from an aborted or reallocated walk releases no follower
+  FIX_ORPHAN_INSTALL: true;
 
 type
   walker_t: 0..WALKER_COUNT-1;
   way_t: 0..WAY_COUNT-1;
-  filter_way_t: 0..1;
+  filter_way_t: 0..FILTER_WAYS-1;
   line_t: enum { LINE_A, LINE_B };
-  kind_t: 0..KINDS-1;
   depth_t: 0..2;
-  phase_t: enum { IDLE, LOOKUP, PIPE, FETCH, READ, REPLY };
-  step_t: enum { TAG_READ, TAG_WRITE, FILTER_WRITE, SET_VALID };
+  wait_t: 0..FILL_WAIT;
+  phase_t: enum { IDLE, FOLLOW, LOOKUP, PIPE, FETCH, READ, REPLY };
+  step_t: enum { TAG_READ, READING, HOLDING };
 
   walker_r: record
     phase: phase_t;
-    kind: kind_t;
     consumed: depth_t;
+    has_leader: boolean;
+    leader: walker_t;
     has_way: boolean;
     way: way_t;
     stale: array[0..1] of boolean;
@@ -39,10 +53,13 @@ type
   stage_r: record
     valid: boolean;
     walker: walker_t;
-    way: way_t;
+    held: boolean;
     match: array[way_t] of boolean;
     data: line_t;
     stale: boolean;
+    credit: boolean;
+    bus_error: boolean;
+    installed: boolean;
   end;
 
   read_r: record
@@ -56,6 +73,7 @@ type
     walker: walker_t;
     line: line_t;
     stale: boolean;
+    bus_error: boolean;
   end;
 
   cache_r: record
@@ -80,7 +98,10 @@ type
     line: line_t;
     way: way_t;
     stale: boolean;
-    filter_way: filter_way_t;
+    level: 0..1;
+    owner: walker_t;
+    orphan: boolean;
+    cancelled: boolean;
   end;
 
   snoop_r: record
@@ -91,7 +112,6 @@ type
     way: way_t;
     abort: array[walker_t] of boolean;
     cancel: boolean;
-    read: array[filter_way_t] of boolean;
     match: array[filter_way_t] of boolean;
     named: array[filter_way_t] of way_t;
   end;
@@ -101,21 +121,32 @@ var
   lookup: array[1..4] of stage_r;
   fabric: array[walker_t] of read_r;
   beat: beat_r;
+  fill_wait: wait_t;
   cache: array[way_t] of cache_r;
   filter: array[filter_way_t] of filter_r;
+  filter_recent: filter_way_t;
   install: install_r;
   snoop: array[1..4] of snoop_r;
   draining: boolean;
+  misses_left: 0..MISS_BUDGET;
+  stores_left: 0..STORE_BUDGET;
 
--- kind 0 reads A then B, kind 1 reads B then A
-function line_of(kind: kind_t; level: depth_t): line_t;
+-- every walk reads A at level 0 and B at level 1 (its leaf); a follower
+-- shares level 0 with its leader and has a leaf entry of its own in B
+function line_of(level: depth_t): line_t;
 begin
-  if (kind = 0) = (level = 0) then return LINE_A; else return LINE_B; endif;
+  if level = 0 then return LINE_A; else return LINE_B; endif;
 end;
 
 function current_line(w: walker_t): line_t;
 begin
-  return line_of(walker[w].kind, walker[w].consumed);
+  return line_of(walker[w].consumed);
+end;
+
+function active(w: walker_t): boolean;
+begin
+  return walker[w].phase = LOOKUP | walker[w].phase = PIPE
+       | walker[w].phase = FETCH | walker[w].phase = READ;
 end;
 
 function snoop_count(): 0..4;
@@ -124,6 +155,16 @@ begin
   n := 0;
   for s: 1..4 do
     if snoop[s].valid then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+function queued(): 0..WALKER_COUNT;
+var n: 0..WALKER_COUNT;
+begin
+  n := 0;
+  for w: walker_t do
+    if walker[w].phase = REPLY then n := n + 1; endif;
   endfor;
   return n;
 end;
@@ -144,13 +185,11 @@ begin
   for v: way_t do
     if cache[v].valid & cache[v].tag = l & cache[v].stale then return true; endif;
   endfor;
-  if install.valid & install.line = l & install.stale then return true; endif;
+  if install.valid & !install.cancelled & install.line = l & install.stale then return true; endif;
   for w: walker_t do
-    if walker[w].phase != IDLE then
+    if walker[w].phase != IDLE & walker[w].phase != FOLLOW then
       for i: 0..1 do
-        if i < walker[w].consumed & line_of(walker[w].kind, i) = l & walker[w].stale[i] then
-          return true;
-        endif;
+        if i < walker[w].consumed & line_of(i) = l & walker[w].stale[i] then return true; endif;
       endfor;
     endif;
     if walker[w].phase = READ & !walker[w].discard & fabric[w].pending
@@ -162,28 +201,39 @@ begin
      & !walker[beat.walker].discard then
     return true;
   endif;
-  if lookup[3].valid & !isundefined(cache[lookup[3].way].data) then
-    if cache[lookup[3].way].stale & cache[lookup[3].way].data = l then return true; endif;
-  endif;
-  if lookup[4].valid & !isundefined(lookup[4].data) then
-    if lookup[4].stale & lookup[4].data = l then return true; endif;
-  endif;
+  for s: 3..4 do
+    if lookup[s].valid & !isundefined(lookup[s].data) then
+      if lookup[s].stale & lookup[s].data = l then return true; endif;
+    endif;
+  endfor;
   return false;
 end;
 
+function quiescent(): boolean;
+begin
+  return (forall w: walker_t do walker[w].phase = IDLE & !walker[w].discard endforall)
+       & !install.valid & !beat.valid
+       & (forall s: 1..4 do !snoop[s].valid & !lookup[s].valid endforall);
+end;
+
 -- one rule is one clock cycle, and every register takes its next value from
--- the values at the start of the cycle; the inputs are a miss, a snoop, an R
--- beat, the L0 grant and the filter way an install evicts
-ruleset miss: 0..KINDS; store: 0..2; returning: 0..WALKER_COUNT; grant: 0..WALKER_COUNT;
-        evict: filter_way_t do
+-- the values at the start of the cycle; the inputs are a miss (allocate or
+-- follow), a snoop, an R beat and its response, the L0 grant, the reply port,
+-- the fill's wait running out and a not-present entry
+ruleset miss: 0..2; store: 0..2; returning: 0..WALKER_COUNT; bus_error: boolean;
+        grant: 0..WALKER_COUNT; send: boolean; force: boolean; absent: boolean do
   rule "cycle"
-    (miss = KINDS | !draining & exists w: walker_t do walker[w].phase = IDLE endexists)
-    & (store = 2 | !draining & snoop_count() < SNOOPS_IN_FLIGHT)
+    (!force | FILL_WAIT = 0 & beat.valid)
+    & (!bus_error | BUS_ERRORS & returning != WALKER_COUNT)
     & (returning = WALKER_COUNT | fabric[returning].pending)
+    & (!absent | NOT_PRESENT_FAULTS & lookup[4].valid & !lookup[4].bus_error
+       & walker[lookup[4].walker].consumed = 0)
     & (grant = WALKER_COUNT | walker[grant].phase = LOOKUP)
+    & (store = 2 | !draining & stores_left > 0 & !snoop[1].valid & snoop_count() < SNOOPS_IN_FLIGHT)
+    & (miss = 0 | !draining & misses_left > 0 & (walker[0].phase = IDLE | walker[WALKER_COUNT-1].phase = IDLE))
+    & (miss != 2 | FOLLOWERS & exists w: walker_t do active(w) & walker[w].consumed = 0 endexists)
+    & (send = exists w: walker_t do walker[w].phase = REPLY endexists | RSP_STALLS & !send)
     & (grant != WALKER_COUNT | !exists w: walker_t do walker[w].phase = LOOKUP endexists)
-    & (evict = 0 | install.valid & install.step = FILTER_WRITE
-       & filter[0].valid & filter[1].valid)
   ==>
   var next_walker: array[walker_t] of walker_r;
   var next_lookup: array[1..4] of stage_r;
@@ -194,20 +244,36 @@ ruleset miss: 0..KINDS; store: 0..2; returning: 0..WALKER_COUNT; grant: 0..WALKE
   var next_install: install_r;
   var next_snoop: array[1..4] of snoop_r;
   var aborted: array[walker_t] of boolean;
-  var cancel: boolean;
-  var fill_write: boolean;
+  var released: array[walker_t] of boolean;
+  var free_slots: 0..COMPLETION_SLOTS;
+  var held_room: 0..3;
+  var commit_ok: boolean;
+  var fill_request: boolean;
+  var fill_credit: boolean;
+  var forced: boolean;
+  var data_read: boolean;
+  var hit_way: way_t;
+  var l2_hit: boolean;
+  var l2_leaf: boolean;
+  var stall: boolean;
+  var fill_go: boolean;
+  var next_fill_wait: wait_t;
+  var next_recent: filter_way_t;
+  var popped: boolean;
   var tag_busy: boolean;
+  var duplicate: boolean;
+  var blocked: boolean;
   var issued: boolean;
   var allocated: boolean;
   var hits: 0..WAY_COUNT;
   var b: walker_t;
   var w: walker_t;
+  var u2: walker_t;
   var v: way_t;
   var f: filter_way_t;
   var l: line_t;
   var found: boolean;
-  var blocked: boolean;
-  var fill_way: way_t;
+  var room: boolean;
   begin
     next_walker := walker;
     next_fabric := fabric;
@@ -220,9 +286,11 @@ ruleset miss: 0..KINDS; store: 0..2; returning: 0..WALKER_COUNT; grant: 0..WALKE
       undefine next_snoop[s];
       next_snoop[s].valid := false;
     endfor;
-    undefine next_beat;
-    next_beat.valid := false;
-    for u: walker_t do aborted[u] := false; endfor;
+    next_beat := beat;
+    for u: walker_t do
+      aborted[u] := false;
+      released[u] := false;
+    endfor;
 
     -- S3: clear filter and cache valid, abort walks
     if snoop[3].valid then
@@ -243,133 +311,127 @@ ruleset miss: 0..KINDS; store: 0..2; returning: 0..WALKER_COUNT; grant: 0..WALKE
       assert !live_stale(snoop[4].line) "stale copy live at the ack";
     endif;
 
-    -- install cancel: S3 by the S1 compare, or any snoop in S1..S3 with the fix
-    cancel := false;
-    if install.valid then
-      cancel := snoop[3].valid & snoop[3].cancel;
-      if FIX_INSTALL_SNOOP_WINDOW then
-        for s: 1..3 do
-          if snoop[s].valid & snoop[s].line = install.line then cancel := true; endif;
-        endfor;
-      endif;
+    -- completion room: free queue slots less the completions in flight
+    free_slots := COMPLETION_SLOTS - queued();
+    held_room := 0;
+    if FIX_ROOM_HELD then
+      if lookup[4].valid & lookup[4].credit then held_room := held_room + 1; endif;
     endif;
-    if cancel then
-      if install.step = SET_VALID then
-        undefine next_filter[install.filter_way];
-        next_filter[install.filter_way].valid := false;
-      endif;
-      next_cache[install.way].reserved := false;
-      undefine next_install;
-      next_install.valid := false;
-    endif;
+    -- a not-present entry found at L4 completes only into room that nothing in flight holds
+    room := free_slots > 0;
+    if FIX_ROOM_HELD & absent & room then held_room := held_room + 1; endif;
+    commit_ok := free_slots > held_room;
 
-    -- fill from the beat captured last cycle
-    fill_write := false;
-    if beat.valid then
-      b := beat.walker;
-      if walker[b].discard then
-        if walker[b].discard_has_way then
-          next_cache[walker[b].discard_way].reserved := false;
-        endif;
-        next_walker[b].discard := false;
-        next_walker[b].discard_has_way := false;
-        undefine next_walker[b].discard_way;
-      elsif aborted[b] then
-        -- aborted in the cycle its beat arrives: the beat is dropped here
-        assert walker[b].phase = READ "R beat for a walker that is not reading";
-        if walker[b].has_way then next_cache[walker[b].way].reserved := false; endif;
-        next_walker[b].has_way := false;
-        undefine next_walker[b].way;
-      else
-        assert walker[b].phase = READ "R beat for a walker that is not reading";
-        assert beat.line = current_line(b) "beat carries another line";
-        if walker[b].has_way then
-          v := walker[b].way;
-          fill_write := true;
-          fill_way := v;
-          if cache[v].has_record then
-            if filter[cache[v].filter_way].valid & filter[cache[v].filter_way].way = v then
-              undefine next_filter[cache[v].filter_way];
-              next_filter[cache[v].filter_way].valid := false;
-            endif;
-          endif;
-          next_cache[v].valid := false;
-          next_cache[v].has_record := false;
-          undefine next_cache[v].filter_way;
-          next_cache[v].data := beat.line;
-          next_cache[v].stale := beat.stale;
-          if install.valid & !cancel then
-            next_cache[v].reserved := false;
-          else
-            next_install.valid := true;
-            next_install.step := TAG_READ;
-            next_install.line := beat.line;
-            next_install.way := v;
-            next_install.stale := beat.stale;
-            undefine next_install.filter_way;
-          endif;
-        endif;
-        next_walker[b].stale[walker[b].consumed] := beat.stale;
-        next_walker[b].consumed := walker[b].consumed + 1;
-        next_walker[b].has_way := false;
-        undefine next_walker[b].way;
-        if walker[b].consumed = 0 then
-          next_walker[b].phase := LOOKUP;
-        else
-          next_walker[b].phase := REPLY;
-        endif;
-      endif;
-    endif;
-
-    -- L4: select the entry, update the walker
-    if lookup[4].valid & !aborted[lookup[4].walker] then
-      w := lookup[4].walker;
-      assert !isundefined(lookup[4].data) & lookup[4].data = current_line(w)
-        "lookup returns another line's data";
-      next_walker[w].stale[walker[w].consumed] := lookup[4].stale;
-      next_walker[w].consumed := walker[w].consumed + 1;
-      if walker[w].consumed = 0 then
-        next_walker[w].phase := LOOKUP;
-      else
-        next_walker[w].phase := REPLY;
-      endif;
-    endif;
-
-    -- L3: data SRAM read, lost to a fill write
-    if lookup[3].valid & !aborted[lookup[3].walker] then
-      w := lookup[3].walker;
-      if fill_write then
-        if FIX_HIT_REPEAT then next_walker[w].phase := LOOKUP; endif;
-      else
-        next_lookup[4].valid := true;
-        next_lookup[4].walker := w;
-        if !isundefined(cache[lookup[3].way].data) then
-          next_lookup[4].data := cache[lookup[3].way].data;
-          next_lookup[4].stale := cache[lookup[3].way].stale;
-        endif;
-      endif;
-    endif;
-
-    -- L2: tag compare with the valid flip-flops, victim reservation
-    if lookup[2].valid & !aborted[lookup[2].walker] then
+    -- L2 hit, and the head beat's claim on the data SRAMs
+    l2_hit := false;
+    l2_leaf := false;
+    if lookup[2].valid then
       w := lookup[2].walker;
-      l := current_line(w);
+      l2_leaf := walker[w].consumed = 1;
       hits := 0;
       for u: way_t do
-        if cache[u].valid & !(FIX_FILL_BYPASS & fill_write & fill_way = u) & lookup[2].match[u] then
+        if (cache[u].valid | lookup[2].held) & lookup[2].match[u] then
           hits := hits + 1;
-          v := u;
+          hit_way := u;
         endif;
       endfor;
       assert hits <= 1 "line hits in two ways";
-      if hits = 1 then
-        next_lookup[3].valid := true;
-        next_lookup[3].walker := w;
-        next_lookup[3].way := v;
+      l2_hit := hits = 1;
+    endif;
+
+    fill_request := false;
+    fill_credit := false;
+    if beat.valid then
+      b := beat.walker;
+      if !walker[b].discard & !aborted[b] then
+        assert walker[b].phase = READ "R beat for a walker that is not reading";
+        fill_request := true;
+        fill_credit := !(walker[b].consumed = 1 | beat.bus_error) | commit_ok;
+      endif;
+    endif;
+    if FILL_WAIT = 0 then
+      forced := fill_request & fill_credit & force;
+    else
+      forced := fill_request & fill_credit & fill_wait = FILL_WAIT;
+    endif;
+    data_read := l2_hit & !forced & (!l2_leaf | commit_ok);
+    if lookup[2].valid & lookup[2].held then data_read := true; endif;
+    fill_go := fill_request & fill_credit & !data_read;
+    stall := false;
+
+    -- install buffer: cancel by S3's compare
+    if install.valid & snoop[3].valid then
+      if FIX_INSTALL_SNOOP_WINDOW then
+        if snoop[3].line = install.line then next_install.cancelled := true; endif;
       else
+        if snoop[3].cancel then next_install.cancelled := true; endif;
+      endif;
+    endif;
+
+    -- L4: select the entry, update the walker or complete the walk
+    if lookup[4].valid & !aborted[lookup[4].walker] then
+      w := lookup[4].walker;
+      if lookup[4].bus_error then
+        assert free_slots > 0 "completion refused at L4";
+        next_walker[w].phase := REPLY;
+        released[w] := true;
+      else
+        assert !isundefined(lookup[4].data) & lookup[4].data = current_line(w)
+          "lookup returns another line's data";
+        if walker[w].consumed = 1 then
+          assert free_slots > 0 "completion refused at L4";
+          next_walker[w].stale[1] := lookup[4].stale;
+          next_walker[w].consumed := 2;
+          next_walker[w].phase := REPLY;
+        elsif absent then
+          if room then
+            next_walker[w].stale[0] := lookup[4].stale;
+            next_walker[w].consumed := 1;
+            next_walker[w].phase := REPLY;
+            released[w] := true;
+          else
+            next_walker[w].phase := LOOKUP;
+          endif;
+        else
+          next_walker[w].stale[0] := lookup[4].stale;
+          next_walker[w].consumed := 1;
+          next_walker[w].phase := LOOKUP;
+          if !lookup[4].installed then released[w] := true; endif;
+        endif;
+      endif;
+    endif;
+
+    -- L2: hits read the data SRAMs first; a miss reserves a victim way
+    if lookup[2].valid then
+      w := lookup[2].walker;
+      if l2_hit then
+        if data_read then
+          if !aborted[w] then
+            next_lookup[4].valid := true;
+            next_lookup[4].walker := w;
+            next_lookup[4].held := false;
+            if !isundefined(cache[hit_way].data) then
+              next_lookup[4].data := cache[hit_way].data;
+              next_lookup[4].stale := cache[hit_way].stale;
+            endif;
+            next_lookup[4].credit := l2_leaf;
+            next_lookup[4].bus_error := false;
+            next_lookup[4].installed := false;
+          endif;
+        elsif !aborted[w] then
+          if forced & !FIX_HIT_REPEAT then
+            -- keep the compare and read after the fill, holding L1 and L0
+            stall := true;
+            next_lookup[2] := lookup[2];
+            next_lookup[2].held := true;
+          else
+            next_walker[w].phase := LOOKUP;
+          endif;
+        endif;
+      elsif !aborted[w] then
         found := false;
         for u: way_t do
-          if !found & !cache[u].reserved & !next_cache[u].reserved then
+          if !found & !cache[u].reserved then
             found := true;
             next_cache[u].reserved := true;
             next_walker[w].has_way := true;
@@ -380,85 +442,176 @@ ruleset miss: 0..KINDS; store: 0..2; returning: 0..WALKER_COUNT; grant: 0..WALKE
       endif;
     endif;
 
-    -- L1: tag SRAM read
-    tag_busy := lookup[1].valid;
-    if lookup[1].valid & !aborted[lookup[1].walker] then
-      next_lookup[2].valid := true;
-      next_lookup[2].walker := lookup[1].walker;
-      -- the row read holds every tag; only the compare result is kept
-      for u: way_t do
-        next_lookup[2].match[u] := !isundefined(cache[u].tag);
-        if next_lookup[2].match[u] then
-          next_lookup[2].match[u] := cache[u].tag = current_line(lookup[1].walker);
+    -- fill from the head beat of the R skid buffer
+    popped := false;
+    if beat.valid then
+      b := beat.walker;
+      if walker[b].discard then
+        if walker[b].discard_has_way then
+          next_cache[walker[b].discard_way].reserved := false;
         endif;
-      endfor;
+        next_walker[b].discard := false;
+        next_walker[b].discard_has_way := false;
+        undefine next_walker[b].discard_way;
+        popped := true;
+      elsif aborted[b] then
+        -- aborted in the cycle its beat is taken: the beat is dropped here
+        if walker[b].has_way then next_cache[walker[b].way].reserved := false; endif;
+        next_walker[b].has_way := false;
+        undefine next_walker[b].way;
+        popped := true;
+      elsif fill_go then
+        assert beat.line = current_line(b) "beat carries another line";
+        popped := true;
+        next_lookup[4].valid := true;
+        next_lookup[4].walker := b;
+        next_lookup[4].held := false;
+        next_lookup[4].data := beat.line;
+        next_lookup[4].stale := beat.stale;
+        next_lookup[4].credit := walker[b].consumed = 1 | beat.bus_error;
+        next_lookup[4].bus_error := beat.bus_error;
+        next_lookup[4].installed := false;
+        if walker[b].has_way then
+          v := walker[b].way;
+          if !beat.bus_error & !install.valid then
+            -- data SRAM write, valid clear, clear of the replaced line's filter entry
+            if cache[v].valid & cache[v].has_record then
+              if filter[cache[v].filter_way].valid & filter[cache[v].filter_way].way = v then
+                undefine next_filter[cache[v].filter_way];
+                next_filter[cache[v].filter_way].valid := false;
+              endif;
+            endif;
+            next_cache[v].valid := false;
+            next_cache[v].has_record := false;
+            undefine next_cache[v].filter_way;
+            next_cache[v].data := beat.line;
+            next_cache[v].stale := beat.stale;
+            next_install.valid := true;
+            next_install.step := TAG_READ;
+            next_install.line := beat.line;
+            next_install.way := v;
+            next_install.stale := beat.stale;
+            next_install.level := walker[b].consumed;
+            next_install.owner := b;
+            next_install.orphan := false;
+            next_install.cancelled := false;
+            next_lookup[4].installed := true;
+          else
+            next_cache[v].reserved := false;
+          endif;
+        endif;
+        next_walker[b].phase := PIPE;
+        next_walker[b].has_way := false;
+        undefine next_walker[b].way;
+      endif;
+    endif;
+    next_fill_wait := fill_wait;
+    if FILL_WAIT > 0 then
+      if popped | !fill_request then
+        next_fill_wait := 0;
+      elsif fill_credit & fill_wait < FILL_WAIT then
+        next_fill_wait := fill_wait + 1;
+      endif;
+    endif;
+    if popped then
+      undefine next_beat;
+      next_beat.valid := false;
+    endif;
+
+    -- install: tag read and row rewrite in cycles without an L1 lookup, with
+    -- the filter write, valid set and filter valid set in the rewrite cycle
+    tag_busy := lookup[1].valid;
+    next_recent := filter_recent;
+    if install.valid then
+      v := install.way;
+      duplicate := exists u: way_t do u != v & cache[u].valid & cache[u].tag = install.line endexists;
+      -- an invalid filter way first, else the way written less recently
+      f := 0;
+      if filter[0].valid then
+        if !filter[FILTER_WAYS-1].valid then
+          f := FILTER_WAYS-1;
+        else
+          f := FILTER_WAYS-1 - filter_recent;
+        endif;
+      endif;
+      -- the S1 filter read has the way SRAMs
+      blocked := snoop[1].valid;
+      if FIX_FILTER_WRITE_WINDOW then
+        for s: 1..3 do
+          if snoop[s].valid then blocked := true; endif;
+        endfor;
+      endif;
+      -- a cancelled install reads no tag row and ends in HOLDING, so that it
+      -- ends no earlier than the L4 cycle of its fill
+      if install.step = HOLDING & install.cancelled then
+        next_cache[v].reserved := false;
+        undefine next_install;
+        next_install.valid := false;
+      elsif install.step = TAG_READ then
+        if !tag_busy | install.cancelled then next_install.step := READING; endif;
+      elsif install.step = READING then
+        next_install.step := HOLDING;
+      elsif duplicate then
+        next_cache[v].reserved := false;
+        undefine next_install;
+        next_install.valid := false;
+      elsif !tag_busy & !blocked then
+        if filter[f].valid then
+          for u: way_t do
+            if cache[u].valid & cache[u].has_record & cache[u].filter_way = f then
+              next_cache[u].valid := false;
+              next_cache[u].has_record := false;
+              undefine next_cache[u].filter_way;
+            endif;
+          endfor;
+        endif;
+        next_filter[f].valid := true;
+        next_filter[f].tag := install.line;
+        next_filter[f].way := v;
+        next_recent := f;
+        next_cache[v].tag := install.line;
+        next_cache[v].valid := true;
+        next_cache[v].has_record := true;
+        next_cache[v].filter_way := f;
+        next_cache[v].reserved := false;
+        undefine next_install;
+        next_install.valid := false;
+      endif;
+
+      -- the end of a level-0 install is the leader's consumption of its line
+      if !next_install.valid & install.level = 0 & (!install.orphan | !FIX_ORPHAN_INSTALL) then
+        assert !install.orphan | aborted[install.owner]
+               | !exists u: walker_t do walker[u].phase = FOLLOW & walker[u].leader = install.owner endexists
+          "follower released by an install of an earlier walk";
+        released[install.owner] := true;
+      endif;
+    endif;
+
+    -- L1: tag SRAM read
+    if lookup[1].valid & !aborted[lookup[1].walker] then
+      if stall then
+        next_lookup[1] := lookup[1];
+      else
+        next_lookup[2].valid := true;
+        next_lookup[2].walker := lookup[1].walker;
+        next_lookup[2].held := false;
+        -- the row read holds every tag; only the compare result is kept
+        for u: way_t do
+          next_lookup[2].match[u] := !isundefined(cache[u].tag);
+          if next_lookup[2].match[u] then
+            next_lookup[2].match[u] := cache[u].tag = current_line(lookup[1].walker);
+          endif;
+        endfor;
+      endif;
     endif;
 
     -- L0: grant
-    if grant != WALKER_COUNT then
+    if grant != WALKER_COUNT & !stall then
       if !aborted[grant] then
         next_lookup[1].valid := true;
         next_lookup[1].walker := grant;
         next_walker[grant].phase := PIPE;
       endif;
-    endif;
-
-    -- install steps
-    if install.valid & !cancel then
-      v := install.way;
-      switch install.step
-      case TAG_READ:
-        if !tag_busy then next_install.step := TAG_WRITE; endif;
-      case TAG_WRITE:
-        if !tag_busy then
-          if exists u: way_t do u != v & cache[u].valid & cache[u].tag = install.line endexists then
-            next_cache[v].reserved := false;
-            undefine next_install;
-            next_install.valid := false;
-          else
-            next_cache[v].tag := install.line;
-            next_install.step := FILTER_WRITE;
-          endif;
-        endif;
-      case FILTER_WRITE:
-        if !filter[0].valid then
-          f := 0;
-        elsif !filter[1].valid then
-          f := 1;
-        else
-          f := evict;
-        endif;
-        -- a snoop in S1 reads every valid way
-        blocked := snoop[1].valid & filter[f].valid;
-        if FIX_FILTER_WRITE_WINDOW then
-          for s: 2..3 do
-            if snoop[s].valid & snoop[s].read[f] then blocked := true; endif;
-          endfor;
-        endif;
-        if !blocked then
-          if filter[f].valid then
-            for u: way_t do
-              if cache[u].valid & cache[u].has_record & cache[u].filter_way = f then
-                next_cache[u].valid := false;
-                next_cache[u].has_record := false;
-                undefine next_cache[u].filter_way;
-              endif;
-            endfor;
-          endif;
-          next_filter[f].valid := true;
-          next_filter[f].tag := install.line;
-          next_filter[f].way := v;
-          next_install.filter_way := f;
-          next_install.step := SET_VALID;
-        endif;
-      case SET_VALID:
-        next_cache[v].valid := true;
-        next_cache[v].has_record := true;
-        next_cache[v].filter_way := install.filter_way;
-        next_cache[v].reserved := false;
-        undefine next_install;
-        next_install.valid := false;
-      endswitch;
     endif;
 
     -- snoop S2: filter tag compare
@@ -483,7 +636,6 @@ ruleset miss: 0..KINDS; store: 0..2; returning: 0..WALKER_COUNT; grant: 0..WALKE
       next_snoop[2].line := l;
       for g: filter_way_t do
         -- the read data is kept only as its tag compare and named way
-        next_snoop[2].read[g] := filter[g].valid;
         next_snoop[2].match[g] := filter[g].valid;
         if filter[g].valid then
           next_snoop[2].match[g] := filter[g].tag = l;
@@ -492,13 +644,12 @@ ruleset miss: 0..KINDS; store: 0..2; returning: 0..WALKER_COUNT; grant: 0..WALKE
       endfor;
       for u: walker_t do
         next_snoop[2].abort[u] := false;
-        if walker[u].phase = LOOKUP | walker[u].phase = PIPE
-           | walker[u].phase = FETCH | walker[u].phase = READ then
+        if active(u) then
           if current_line(u) = l then next_snoop[2].abort[u] := true; endif;
         endif;
-        if walker[u].phase != IDLE then
+        if walker[u].phase != IDLE & walker[u].phase != FOLLOW then
           for i: 0..1 do
-            if i < walker[u].consumed & line_of(walker[u].kind, i) = l then
+            if i < walker[u].consumed & line_of(i) = l then
               next_snoop[2].abort[u] := true;
             endif;
           endfor;
@@ -514,15 +665,15 @@ ruleset miss: 0..KINDS; store: 0..2; returning: 0..WALKER_COUNT; grant: 0..WALKE
       undefine next_snoop[4].way;
       undefine next_snoop[4].abort;
       undefine next_snoop[4].cancel;
-      undefine next_snoop[4].read;
     endif;
 
-    -- R capture
-    if returning != WALKER_COUNT then
+    -- R capture into the skid buffer's head, one entry modelled
+    if returning != WALKER_COUNT & !next_beat.valid then
       next_beat.valid := true;
       next_beat.walker := returning;
       next_beat.line := fabric[returning].line;
       next_beat.stale := fabric[returning].stale;
+      next_beat.bus_error := bus_error;
       undefine next_fabric[returning];
       next_fabric[returning].pending := false;
     endif;
@@ -540,26 +691,18 @@ ruleset miss: 0..KINDS; store: 0..2; returning: 0..WALKER_COUNT; grant: 0..WALKE
       endif;
     endfor;
 
-    -- replies, one cycle per walk
-    for u: walker_t do
-      if walker[u].phase = REPLY & !aborted[u] then
-        next_walker[u].phase := IDLE;
-        undefine next_walker[u].kind;
-        undefine next_walker[u].consumed;
-        undefine next_walker[u].stale;
-      endif;
-    endfor;
-
-    -- I1: allocate the lowest free walker
-    if miss != KINDS then
-      allocated := false;
+    -- reply port: the replies of the oldest queued walk are sent and its walker is freed
+    if send then
+      found := false;
       for u: walker_t do
-        if !allocated & walker[u].phase = IDLE then
-          allocated := true;
-          next_walker[u].phase := LOOKUP;
-          next_walker[u].kind := miss;
-          next_walker[u].consumed := 0;
-          next_walker[u].has_way := false;
+        if !found & walker[u].phase = REPLY then
+          found := true;
+          if !aborted[u] then
+            next_walker[u].phase := IDLE;
+            undefine next_walker[u].consumed;
+            undefine next_walker[u].stale;
+            released[u] := true;
+          endif;
         endif;
       endfor;
     endif;
@@ -580,6 +723,46 @@ ruleset miss: 0..KINDS; store: 0..2; returning: 0..WALKER_COUNT; grant: 0..WALKE
         next_walker[u].has_way := false;
         undefine next_walker[u].way;
         undefine next_walker[u].stale;
+        released[u] := true;
+        if next_install.valid & next_install.owner = u then next_install.orphan := true; endif;
+      endif;
+    endfor;
+
+    -- I1: allocate the lowest free walker, following the lowest walker at level 0
+    if miss != 0 then
+      allocated := false;
+      for u: walker_t do
+        if !allocated & walker[u].phase = IDLE then
+          allocated := true;
+          next_walker[u].phase := LOOKUP;
+          next_walker[u].consumed := 0;
+          next_walker[u].has_way := false;
+          next_walker[u].has_leader := false;
+            if next_install.valid & next_install.owner = u then next_install.orphan := true; endif;
+          if miss = 2 then
+            found := false;
+            for m: walker_t do
+              if !found & active(m) & walker[m].consumed = 0 then
+                found := true;
+                next_walker[u].phase := FOLLOW;
+                next_walker[u].has_leader := true;
+                next_walker[u].leader := m;
+              endif;
+            endfor;
+          endif;
+        endif;
+      endfor;
+    endif;
+
+    -- followers: the leader's event in this cycle counts, the allocation's included
+    for u: walker_t do
+      if next_walker[u].phase = FOLLOW then
+        u2 := next_walker[u].leader;
+        if released[u2] then
+          next_walker[u].phase := LOOKUP;
+          next_walker[u].has_leader := false;
+          undefine next_walker[u].leader;
+        endif;
       endif;
     endfor;
 
@@ -596,18 +779,20 @@ ruleset miss: 0..KINDS; store: 0..2; returning: 0..WALKER_COUNT; grant: 0..WALKE
       if next_install.valid & next_install.line = l then next_install.stale := true; endif;
       for u: walker_t do
         if next_fabric[u].pending & next_fabric[u].line = l then next_fabric[u].stale := true; endif;
-        if next_walker[u].phase != IDLE then
+        if next_walker[u].phase != IDLE & next_walker[u].phase != FOLLOW then
           for i: 0..1 do
-            if i < next_walker[u].consumed & line_of(next_walker[u].kind, i) = l then
+            if i < next_walker[u].consumed & line_of(i) = l then
               next_walker[u].stale[i] := true;
             endif;
           endfor;
         endif;
       endfor;
       if next_beat.valid & next_beat.line = l then next_beat.stale := true; endif;
-      if next_lookup[4].valid & !isundefined(next_lookup[4].data) then
-        if next_lookup[4].data = l then next_lookup[4].stale := true; endif;
-      endif;
+      for s: 3..4 do
+        if next_lookup[s].valid & !isundefined(next_lookup[s].data) then
+          if next_lookup[s].data = l then next_lookup[s].stale := true; endif;
+        endif;
+      endfor;
     endif;
 
     -- unreserved invalid ways keep only their tag
@@ -622,10 +807,14 @@ ruleset miss: 0..KINDS; store: 0..2; returning: 0..WALKER_COUNT; grant: 0..WALKE
     lookup := next_lookup;
     fabric := next_fabric;
     beat := next_beat;
+    fill_wait := next_fill_wait;
     cache := next_cache;
     filter := next_filter;
+    filter_recent := next_recent;
     install := next_install;
     snoop := next_snoop;
+    if miss != 0 then misses_left := misses_left - 1; endif;
+    if store != 2 then stores_left := stores_left - 1; endif;
   end;
 end;
 
@@ -634,6 +823,7 @@ begin
   for w: walker_t do
     undefine walker[w];
     walker[w].phase := IDLE;
+    walker[w].has_leader := false;
     walker[w].has_way := false;
     walker[w].discard := false;
     walker[w].discard_has_way := false;
@@ -648,6 +838,7 @@ begin
   endfor;
   undefine beat;
   beat.valid := false;
+  fill_wait := 0;
   for v: way_t do
     undefine cache[v];
     cache[v].valid := false;
@@ -658,16 +849,12 @@ begin
     undefine filter[f];
     filter[f].valid := false;
   endfor;
+  filter_recent := 0;
   undefine install;
   install.valid := false;
   draining := false;
-end;
-
-function quiescent(): boolean;
-begin
-  return (forall w: walker_t do walker[w].phase = IDLE & !walker[w].discard endforall)
-       & !install.valid & !beat.valid
-       & (forall s: 1..4 do !snoop[s].valid & !lookup[s].valid endforall);
+  misses_left := MISS_BUDGET;
+  stores_left := STORE_BUDGET;
 end;
 
 -- deadlock: with misses and snoops stopped, every state must change until
@@ -680,10 +867,12 @@ begin
 end;
 
 rule "drained"
-  draining & quiescent()
+  (draining | misses_left < MISS_BUDGET | stores_left < STORE_BUDGET) & quiescent()
 ==>
 begin
   draining := false;
+  misses_left := MISS_BUDGET;
+  stores_left := STORE_BUDGET;
 end;
 
 -- ownership
@@ -698,3 +887,16 @@ invariant "every cached line is in the filter"
       endexists
   endforall;
 
+invariant "filter names only cached lines"
+  forall f: filter_way_t do
+    filter[f].valid -> cache[filter[f].way].valid & cache[filter[f].way].tag = filter[f].tag
+  endforall;
+
+invariant "every reserved way has one holder"
+  forall v: way_t do
+    cache[v].reserved =
+      ((exists w: walker_t do
+         (walker[w].has_way & walker[w].way = v)
+         | (walker[w].discard & walker[w].discard_has_way & walker[w].discard_way = v) endexists)
+       | (install.valid & install.way = v))
+  endforall;
