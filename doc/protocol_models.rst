@@ -19,10 +19,12 @@ again.
 Running
 -------
 
-``make model`` (``make -C model model`` from the top) translates both models
+``make model`` (``make -C model model`` from the top) translates the models
 with rumur (Debian package ``rumur``), compiles the verifiers with
 ``gcc -O2 -mcx16`` into ``build/model/``, runs them with four threads each and
-fails on any error, counterexample, deadlock or a run longer than 300 s.
+fails on any error, counterexample, deadlock or a run longer than 300 s. The
+pipeline model runs twice, once with followers and once with bus errors and
+not-present entries instead, because the two together run past that limit.
 ``make -C model plan-variants`` builds a copy of a model with one or more fixes
 switched off and passes only if that copy fails with the expected property.
 Neither target runs in CI.
@@ -44,9 +46,9 @@ Properties
    * - ownership
      - every valid cache way has a filter entry with its tag and way; a line is
        valid in one way at most; every filter entry names a cached line (the
-       filter holds exactly the cached lines); every reserved way has a holder
-       (walker, discarded read or install)
-     - both (the last two in the message model)
+       filter holds exactly the cached lines); every reserved way has one
+       holder (walker, discarded read or install)
+     - both
    * - ownership
      - every line a walk depends on is compared by the snoop: the current line
        exactly, consumed lines by partial address
@@ -60,13 +62,20 @@ Properties
    * - order
      - no ARID is issued while a read with that ID is outstanding, so the
        same-ID order of the fabric is never relied on; every accepted snoop is
-       acked in S4 and in arrival order (fixed pipeline)
+       acked in S4 and in arrival order (fixed pipeline); a leaf line or a bus
+       error is never refused by the completion queue at L4
      - message model; pipeline model
+   * - followers
+     - a follower is released only by its leader's own walk: never by an
+       install left over from the walker's walk before an abort or a new
+       allocation
+     - both
    * - deadlock
-     - with misses, snoops and resets stopped, some step stays possible until
-       the block is quiescent (no walk, discard, install, beat, lookup or snoop);
-       a state that only repeats itself is reported by the verifier's
-       stuttering check
+     - with misses and snoops stopped, some step stays possible until the
+       block is quiescent (no walk, discard, install, beat, lookup, queued
+       completion or snoop); a state that only repeats itself is reported by
+       the verifier's stuttering check, so a follower that is never released
+       or a beat that never takes the data SRAMs is found
      - both
    * - messages
      - an R beat of the current generation for a walker that is not reading, a
@@ -87,7 +96,11 @@ set as one step), snoop (filter compare, clear, install cancel, walker compares
 and aborts as one step), ack, replies and core reset. Walk kind 0 reads A and
 then B. Kind 1 has the same level-0 key and reads A twice (its level-1 table
 lies in the same line), so it follows kind 0 or merges with kind 1. A bus error
-can end any read of the current generation.
+can end any read of the current generation. A follower is released when its
+leader consumes the shared line from a hit, when the leader's install of that
+line completes or is dropped, and at once when the leader faults, is aborted
+or ends. The install remembers its walker, and an abort or a new allocation of
+that walker marks it as left over, so that its end releases nobody.
 
 Left out, to keep the run under five minutes:
 
@@ -99,15 +112,17 @@ Left out, to keep the run under five minutes:
   before the generation counter comes back to its value;
 - not-present faults (``NOT_PRESENT_FAULTS``); they end a walk like a bus error
   but after consuming the line;
-- merged-miss lists and the list drain (a walk's replies are one step), root
-  writes, BIST, and more than one snoop waiting for its ack.
+- the completion queue and its room (in the pipeline model), merged-miss lists
+  and the list drain (a walk's replies are one step), root writes, BIST, and
+  more than one snoop waiting for its ack.
 
 Pipeline model
 --------------
 
-One rule is one cycle, with a miss, a snoop, an R beat, the L0 grant and the
-evicted filter way as its inputs. Every register takes its next value from the
-values at the start of the cycle.
+One rule is one cycle, with a miss (allocate, or follow the lowest walker at
+level 0), a snoop, an R beat and its response, the L0 grant, the reply port,
+the fill's claim on the data SRAMs and a not-present entry at L4 as its inputs.
+Every register takes its next value from the values at the start of the cycle.
 
 .. list-table::
    :header-rows: 1
@@ -116,43 +131,82 @@ values at the start of the cycle.
    * - unit
      - as modelled
    * - intake
-     - I1 allocates the lowest free walker; the walker can be granted from the
-       next cycle
+     - I1 allocates the lowest free walker, as a follower of the lowest walker
+       still at level 0 when the miss shares that level's key; an event of
+       the leader in the allocation cycle counts for the new follower
    * - lookup
      - L0 grants one requesting walker; L1 reads the tag row (the tag SRAM is
-       busy); L2 compares the row with the valid flip-flops and, on a miss,
-       reserves the lowest unreserved way and moves the walker to fetch; L3
-       reads the data SRAMs; L4 selects the entry and updates the walker
+       busy); L2 compares the row with the valid flip-flops and on a hit reads
+       the data SRAMs, or on a miss reserves the lowest unreserved way and
+       moves the walker to fetch; L4 selects the entry and updates the walker
+       or queues its completion
+   * - data SRAMs
+     - a hit in L2 has them first; the head beat of the R skid buffer waits
+       while a hit reads them, and in any cycle of its wait it may take them
+       (``FILL_WAIT`` = 0), which covers the RTL's bound of 15 cycles; the hit
+       that loses them repeats from L0
+   * - completion room
+     - one queue slot; a leaf hit reads, and a leaf or bus-error beat fills,
+       only while the free slots exceed the completions held in L4 and a
+       not-present entry found at L4 this cycle; a leaf hit without room
+       repeats from L0 and a beat without room waits; a not-present entry at
+       L4 completes only into room that nothing in flight holds, or repeats
+       its lookup
    * - fetch and fill
      - one AR per cycle, lowest walker first; the R beat is captured into the
-       skid register and filled in the next cycle (data SRAM write, valid
-       clear, clear of the replaced line's filter entry, walker update, install
-       buffer load or drop)
+       skid buffer's head and filled when it wins the data SRAMs (data SRAM
+       write, valid clear, clear of the replaced line's filter entry, install
+       buffer load, or release of the way when the buffer is full or the beat
+       is a bus error); the fill takes the place of a hit in L4
    * - install
-     - tag read and tag write in cycles without an L1 lookup, filter write to an
-       invalid way, or to the evicted way when no snoop reads it, then valid set
-       in a later cycle
+     - tag read in a cycle without an L1 lookup, then a held cycle, then the
+       tag row, filter entry (an invalid way first, else the way written less
+       recently), valid and filter valid written in one cycle without an L1
+       lookup and without a snoop in S1..S3; dropped when its line is valid in
+       another way or when a snoop cancelled it; the end of a level-0 install
+       releases the followers of its walker unless the walk was aborted or the
+       walker reallocated since its fill
    * - snoop
      - S0 handshake; S1 filter read of the valid ways, exact and partial walker
-       compares, install compare; S2 filter tag compare; S3 filter and cache
-       valid clear, install cancel, aborts; S4 ack
+       compares; S2 filter tag compare; S3 filter and cache valid clear,
+       cancel of an install of the same line, aborts; S4 ack
    * - abort
-     - the walk restarts at L0, its lookup in L1..L4 is dropped, and a read in
-       flight is discarded when its beat returns
+     - the walk restarts at L0, its lookup in L1..L4 is dropped, its followers
+       are released, a read in flight is discarded when its beat returns, and
+       its install, if any, is marked as left over
+   * - reply
+     - a queued walk is sent and its walker freed in the next cycle, which
+       releases its followers
 
-Left out: a second walk kind (B then A) and more than one snoop in S1..S4 at
-a time (with both, the run had not ended after 280 s, and with the second kind
-alone it took 263 s), follow and merge and core reset (all in the message
-model), and the round-robin victim pointer (the lowest unreserved way is taken
-instead). Replies take one cycle per walk.
+Left out, to keep each run under five minutes:
+
+- the hit's L3 cycle: hits and fills go from L2 to L4 in one step, and the
+  completion room counts the one stage between them;
+- followers together with faults: one run has followers and no faults, the
+  other bus errors and not-present entries at level 0 and no followers;
+- the fill's counter: the fill may win in any waiting cycle instead of after
+  15 (with two walkers no hit can follow another in the next cycle, so a
+  counter of any bound from 1 would never force a fill against a hit);
+- back-pressure at the reply port (``RSP_STALLS``): a queued walk is sent in
+  the next cycle, and the queue holds one walk, so a full queue is still met;
+- the install timeout and the install buffer's other three entries;
+- more misses and stores between two quiescent states than the budgets
+  (``MISS_BUDGET``, ``STORE_BUDGET``): three misses and one store in the run
+  with followers, two misses and one store in the run with faults; with three
+  misses and two stores neither run had ended after 295 s and 1.6 million
+  states, and without budgets the runs grew past 3 million states;
+- a second walk kind, more than one snoop in S1..S4, merges, core reset (in the
+  message model) and the round-robin victim pointer (the lowest unreserved way
+  is taken instead); with two lines a full filter set never meets an install
+  (the install of a line valid elsewhere is dropped first), so the
+  less-recently-written eviction is modelled but not exercised.
 
 Findings
 --------
 
 Every row is a counterexample of the model named, with the fix that removes
 it. The verifier's threads may find another trace of the same fault first, so
-the traces are described, not counted. The first four are the fixes of the design review; the other two were
-found by the pipeline model and are new to the specification.
+the traces are described, not counted.
 
 .. list-table::
    :header-rows: 1
@@ -183,37 +237,75 @@ found by the pipeline model and are new to the specification.
      - messages
      - A follower released when its leader consumes A misses the pending
        install, fetches A again and installs it in the other way.
-       With the drop rule alone the model passes (10,673,800 states, 114 s),
-       so this rule saves a second fetch and is not needed for safety.
+       With the drop rule alone the model passed (10,673,800 states, 114 s,
+       before the left-over install rule was added), so this rule saves a
+       second fetch and is not needed for safety.
      - Followers are released once the leader's install has completed or was
        dropped.
+   * - ``FIX_ORPHAN_INSTALL``
+     - both
+     - Walker 0 fills A at level 0 and its install waits. Walker 0 is aborted
+       by a store to B (its current line), or ends and is given a new walk,
+       and a new miss follows walker 0 at level 0. The old install of A then
+       ends and releases the follower before walker 0's new walk has read A.
+     - An abort or a new allocation of the walker marks its install as left
+       over, and a left-over install releases nobody.
    * - ``FIX_INSTALL_SNOOP_WINDOW``
      - pipeline
-     - A store to A is handshaken in the cycle that the beat of A is captured.
-       The fill loads the install buffer at the end of S1, after S1's install
+     - A store to A is handshaken in the cycle that the beat of A is filled.
+       The install buffer is loaded at the end of S1, after S1's install
        compare, so S3 cancels nothing and the install of old data goes on after
        the ack.
-     - The install buffer is compared with the snoops in S1, S2 and S3 in every
-       cycle, and a match cancels the install at once, clearing the filter
-       entry it may already have written.
+     - S3 compares the line with the install buffer as it is in S3. A fill of
+       the line in S3's own cycle is discarded, because its walker is aborted
+       in that cycle.
+   * - ``FIX_FILTER_WRITE_WINDOW``
+     - pipeline
+     - A store to B reads the filter in S1 and finds nothing. The install of B
+       (old data) writes the filter and sets valid in S2. S3 cancels nothing,
+       because the install has left the buffer, and B stays cached with old
+       data after the ack.
+     - No install writes while a snoop to its filter set is in S1, S2 or S3.
    * - ``FIX_HIT_REPEAT``
      - pipeline
-     - A hit in L3 loses the data SRAMs to a fill of another walker. The lookup
-       is lost and its walker waits forever (deadlock).
-     - The hit repeats from L0.
-   * - ``FIX_FILL_BYPASS`` (new)
+     - The hazard of a hit on A in L2 in the cycle that B's fill writes A's
+       way, under hits-first with the fill's wait bound, traced cycle by cycle
+       below. If the losing hit kept its L2 compare and read the data SRAMs in
+       the next cycle, it would return B's data as A.
+     - The hit that loses the data SRAMs to a fill whose wait has run out
+       repeats from L0 with a new tag and valid check.
+   * - ``FIX_ROOM_HELD``
      - pipeline
-     - Walker 1 reserved way 0, which holds A, as the victim for B. Walker 0's
-       L2 finds A valid in way 0 in the cycle that B's fill writes way 0, and
-       its L3 reads B's data as A.
-     - The L2 compare treats the way filled in the same cycle as invalid.
-   * - ``FIX_FILTER_WRITE_WINDOW`` (new)
-     - pipeline
-     - A snoop to A reads filter way 0 (A) in S1. In the same cycle a fill that
-       replaces A's way clears that filter entry, and in S2 the install of B
-       writes B into the now invalid way 0. S3 clears way 0, and B's valid is
-       set with no filter entry.
-     - A filter way is not written while a snoop in S2 or S3 read it in its S1.
+     - With one free slot, two leaf hits pass L2 in consecutive cycles, each
+       seeing the slot free. The first completion takes it, and the second is
+       refused at L4, so its walker would have to read the line again.
+     - The room counted is the free slots less the completions in L3 and L4
+       and a not-present entry completing at L4 in that cycle.
+
+Trace of the hit against a waited-out fill (``FIX_HIT_REPEAT`` off), with A
+cached in way 0 of the set:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - events
+   * - 1
+     - Walker 0 (leaf B) misses B in L2 and reserves way 0, which holds A.
+       Walker 1 is allocated for a walk through A.
+   * - 2
+     - Walker 0's AR for B. Walker 1 is granted at L0.
+   * - 3
+     - Walker 1 reads the tag row in L1. B's beat is captured into the R skid
+       buffer.
+   * - 4
+     - Walker 1's L2 finds A valid in way 0. B's beat has waited out its bound
+       and fills way 0, clearing its valid bit. The hit loses the data SRAMs.
+   * - 5
+     - With the fix, walker 1 is back at L0, and its next L2 finds way 0
+       invalid and fetches A. Without it, walker 1 reads way 0 and takes B's
+       line as A.
 
 Decisions
 ---------
@@ -223,14 +315,14 @@ The models had to fix these rules, which the specification must state:
 - A line is valid in at most one cache way and has at most one filter entry,
   so the L2 compare and the S2 filter compare each act on one hit.
 - The cache keeps per line its PA[13:12] and filter way. A fill clears the
-  replaced line's filter entry if that entry is valid and names the same cache
-  way, and a filter eviction finds its cached line the same way.
+  replaced line's filter entry if that line is valid, and a filter eviction
+  finds its cached line the same way.
 - The victim is an unreserved way. With every way of the set reserved, the walk
   fetches the line without a way and the line is not cached.
 - A way stays reserved until its install completes, is dropped or is
   cancelled, or until the discarded beat of an aborted read returns. A fill
-  that finds the install buffer busy writes the data SRAMs and releases the
-  way. A beat with a bus error writes nothing and releases the way.
+  that finds the install buffer full writes no SRAM and releases the way. A
+  beat with a bus error writes nothing and releases the way.
 - A walker with a discard pending issues no AR until the discarded beat has
   returned, so no ARID is ever outstanding twice. The discard belongs to the
   walker index and outlasts the walk.
@@ -239,15 +331,30 @@ The models had to fix these rules, which the specification must state:
   ended since S1 is ignored, and one that reaches a reallocated walker restarts
   that walk needlessly.
 - A follower is not compared by snoops, since it has read nothing.
+- A hit that loses the data SRAMs in L2 repeats from L0; it never keeps its
+  compare across the cycle of a fill.
+- An install ends (completes or is dropped) no earlier than the L4 cycle of
+  its fill, so no follower is released before its leader's walker has taken
+  the line. The RTL holds the install for two cycles after its fill.
+- A snoop cancels installs by comparing its line with the install buffer in
+  S3, and an install does not write while a snoop to its filter set is in S1,
+  S2 or S3. This replaces the rule that a fill is compared as it enters the
+  buffer.
+- The completion room held in flight includes a not-present entry that
+  completes at L4 in the same cycle.
 - The ARID generation must not return to the value of a read still
   outstanding. The model assumes it; the bench must hold the fabric to it, or
   the counter must stop a reset release while a read of the next value is
   outstanding.
 
-Not checked: livelock cycles (only fixed points are found), and how long an
-install that must evict a filter way can wait when a snoop reads the set every
-cycle. A follower waits with that install, so the specification must bound the
-wait or drop the install after a number of cycles.
+Not checked: livelock cycles (only fixed points are found), so neither the
+fill's bound of 15 cycles against a stream of hits nor the install timeout is
+shown to be enough. The models also leave open one rule of followers: levels
+that the leader had passed at allocation count as consumed, so a follower that
+shares a level whose install is still pending looks that line up at once and
+may fetch it again (a second fetch, not a data error, since the duplicate
+install is dropped). The model's walks have one level above the leaf, so this
+case does not arise in them.
 
 Bench cases
 -----------
@@ -276,21 +383,30 @@ PA[13:6], so they fall in one cache set and one filter set.
        outstanding; the beat returns with the install delayed by L1 lookups on
        every cycle. The follower's lookup of A must come after the install,
        with one AR for A in total.
+   * - left-over install
+     - Walker W fills A at level 0 with its install held back by lookups; a
+       store to W's level-1 line aborts W, and a miss that shares A's level
+       follows W. The follower must issue no lookup of A before W's new walk
+       has consumed A (one further AR for A at most, from W).
    * - snoop at fill
      - Sweep a store to A from four cycles before to two cycles after the
-       capture of A's beat. After each ack, a miss that reads A must fetch it
+       fill of A's beat. After each ack, a miss that reads A must fetch it
        again and reply with the new entry.
-   * - hit against fill
-     - Walker X hits A while another walker's beat fills the data SRAMs in X's
-       L3 cycle. X must complete (watchdog) with the right entry.
-   * - hit on a replaced way
-     - Cache A in way w, make a walk that misses B reserve way w, and time a
-       lookup of A so that its L2 falls in the cycle of B's fill. The reply for
-       A must carry A's entry, never B's data.
+   * - forced fill against a hit
+     - Cache A in way w, make walker X miss B and reserve way w, hold B's beat
+       in the skid buffer with a stream of hits in L2 for 15 cycles, and time
+       walker Y's lookup of A so that its L2 falls in the 16th cycle, in which
+       B's fill writes way w. Y must repeat its lookup, fetch A, and reply with
+       A's entry, never B's data.
    * - filter write window
-     - Cache A, then store to A in the cycle that a fill replaces A's way,
-       with the install of B ready to write the filter. After the ack, store to
-       B and send a miss that reads B: it must fetch B again.
+     - Fill B with a read issued before a store to B, and time the store so
+       that its S1 falls between the install's tag read and its write. After
+       the ack, a miss that reads B must fetch it again.
+   * - completion room
+     - Hold ``rsp_ready`` low with the completion queue one slot from full,
+       and send two leaf hits in consecutive cycles plus a leaf beat. Every
+       leaf line must be read once (one AR or one hit per walk), and no walk
+       may read its leaf line again.
 
 Results
 -------
@@ -307,18 +423,19 @@ machine, four threads each, rumur 2025.02.02 and gcc 12.4:
      - time (s)
      - result
    * - message model, all fixes
-     - 10,846,792
-     - 117
+     - 11,801,952
+     - 139
      - no error
-   * - pipeline model, all fixes
-     - 2,766,352
-     - 39
+   * - pipeline model, followers, three misses and one store
+     - 1,771,287
+     - 173
      - no error
-   * - message model without ``FIX_FOLLOW_AFTER_INSTALL``
-     - 10,673,800
-     - 114
+   * - pipeline model, bus errors and not-present entries, two misses and one
+       store
+     - 420,263
+     - 46
      - no error
-   * - eight variants of ``plan-variants``
-     - 433 to 132,457
-     - 57 in all
+   * - ten variants of ``plan-variants``
+     - 277 to 19,651
+     - 111 in all
      - each fails with its expected property
