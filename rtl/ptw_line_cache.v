@@ -600,9 +600,13 @@ module ptw_line_cache #(
   // tag macro: lookups first, installs in free cycles
   reg [255:0] written_row;
 
+  integer way;
   always @(*) begin
     written_row = {126'd0, head_way + 2'd1, held_row[127:0]};
-    written_row[32*head_way +: 32] = head_line[37:6];
+    for (way = 0; way < 4; way = way + 1) begin
+      if (head_way == way[1:0])
+        written_row[32*way +: 32] = head_line[37:6];
+    end
   end
 
   wire tag_fail;
