@@ -149,7 +149,7 @@ place_pairs $data $data_left $back_gap
 set tag [lindex [sorted fakeram7_64x256] 0]
 lassign [master_size $tag] tag_width tag_height
 lassign [master_size [lindex $data 0]] data_width_one data_height
-place $tag [expr {$data_left - $back_gap - $tag_width}] [expr {$macro_bottom + ($data_height - $tag_height) / 2}] R0
+place $tag [expr {$data_left - $tag_gap - $tag_width}] [expr {$macro_bottom + ($data_height - $tag_height) / 2}] R0
 
 # snoop filter above the snoop and AR pins
 set filter [sorted fakeram7_256x34]

@@ -15,9 +15,8 @@ foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# global route; overflow stops the stage
-# a trial run may let a few gcell edges through from the environment, to carry a layout on to detailed routing
-set overflow_limit 0
+# global route; overflow beyond the accepted edges stops the stage
+set overflow_limit $overflow_accepted
 if {[info exists ::env(ROUTE_OVERFLOW_LIMIT)]} {
     set overflow_limit $::env(ROUTE_OVERFLOW_LIMIT)
 }

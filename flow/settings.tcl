@@ -26,9 +26,11 @@ set core_margin 1.08
 # macro origins snap to the M4 and M5 tracks
 set macro_grid_x 0.432
 set macro_grid_y 0.192
-set macro_halo 2.0
+set macro_halo 3.0
 # shared channel between a mirrored pair, room for the pin wires and about five hold buffers an input
 set macro_channel 16.0
+# between the tag SRAM and the data SRAMs, room for the wires that cross to the data macros and the lookup stage beside them
+set tag_gap 10.0
 # rows kept clear between the south pins and the macros for the port registers
 set south_logic_height 14.0
 set tap_cell TAPCELL_ASAP7_75t_L
