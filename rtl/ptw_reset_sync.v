@@ -19,7 +19,8 @@ module ptw_reset_sync (
     end
   end
 
-  // scan takes the reset straight from the pin
-  assign rst_n_out = test_mode ? arst_n : held;
+  // scan takes the reset straight from the pin: in test mode a low pin has already cleared held, so
+  // the pin passes through, and the pin reaches no logic outside test mode
+  assign rst_n_out = held | (test_mode & arst_n);
 
 endmodule
