@@ -14,7 +14,7 @@ CELL_LIBS := $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.g
 	$(ASAP7_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(ASAP7_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 MACRO_LIBS := $(foreach name,fakeram_256x128 fakeram7_64x256 fakeram_256x64 fakeram7_256x34,$(ASAP7_LIB)/$(name).lib)
 
-.PHONY: bench ci signoff synth floorplan scan place repair detail image flow sizing ci-flow setup-check equivalence early check-floorplan check-placed check-cases model clean-flow
+.PHONY: bench ci signoff signoff-bumps ir-maps synth floorplan scan place repair detail image flow sizing ci-flow setup-check equivalence early check-floorplan check-placed check-cases model clean-flow
 
 # synthesis
 synth: $(BUILD)/synth/ptw.v
@@ -108,6 +108,15 @@ check-cases: $(BUILD)/place/ptw.odb
 
 model:
 	$(MAKE) -C model
+
+# the bump feed points of the final layout, written into the sign-off configuration
+signoff-bumps: $(BUILD)/final/bumps.toml
+	{ echo "# bump feed points for the drop analysis, written by make signoff-bumps (flow/bumps.tcl) from the final layout"; echo "[power]"; cat $<; } > signoff/bumps.toml
+
+# drop map of each rail from a whole sign-off run, at the typical supply, scaled to the limit
+SIGNOFF_OUT ?= $(BUILD)/signoff/ptw
+ir-maps:
+	for net in VDD VSS; do python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir/$$net.voltage.csv $$net 0.70 2.4 runs/ir_$$net.png || exit 1; done
 
 # the testbench on the RTL, as the sign-off command runs it
 bench:

@@ -12,6 +12,7 @@ step macro-libs make macro-libs
 
 # the sign-off command, every check
 step signoff signoff run signoff/ptw.toml --out build/signoff/ptw
+step ir-maps make ir-maps
 
 # own checks on the final layout and the RTL
 step four-state make four-state
