@@ -204,31 +204,32 @@ alternating VDD and VSS in both directions, each feeding the M9 straps of its
 net under a 16 um pad. The chip must place its bumps at these positions
 relative to the block's origin (its south-west corner), or the drop analysis
 must be run again at the chip's positions. The positions below are for the
-283.5 x 113.4 um outline and move with it if RTL freeze changes the outline.
+frozen 297.0 x 118.8 um outline, as ``make signoff-bumps`` writes them from the final
+layout into the sign-off configuration.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - bump column x (um)
-     - row y = 31.7 um
-     - row y = 81.7 um
-   * - 16.75
+     - row y = 34.4 um
+     - row y = 84.4 um
+   * - 23.50
      - VDD
      - VSS
-   * - 66.75
+   * - 73.50
      - VSS
      - VDD
-   * - 116.75
+   * - 123.50
      - VDD
      - VSS
-   * - 166.75
+   * - 173.50
      - VSS
      - VDD
-   * - 216.75
+   * - 223.50
      - VDD
      - VSS
-   * - 266.75
+   * - 273.50
      - VSS
      - VDD
 

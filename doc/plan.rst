@@ -435,10 +435,11 @@ Floorplan
 Size
 ----
 
-The outline is derived from the synthesized area at 52% starting utilization.
-Until the first synthesis the cell area is an estimate of 7,000 um² for 48,000
-cells. The core margin is four rows, and the row count is rounded to an even
-number.
+The outline is derived from the synthesized area at 52% starting utilization,
+at 2.5:1 with the long side south. The core margin is four rows, and the row
+count is rounded to an even number. The figures below come from the synthesis
+of the frozen RTL (run trial4 in the runs table), which counts 8,557 um² of
+cells. The plan's first estimate was 7,000 um² for 48,000 cells.
 
 .. list-table::
    :header-rows: 1
@@ -448,23 +449,22 @@ number.
      - value
    * - macro footprints
      - 9,329 um²
-   * - synthesized cells (estimate)
-     - 7,000 um²
+   * - synthesized cells
+     - 8,557 um²
    * - core area needed at 52%
-     - (9,329 + 7,000) / 0.52 = 31,402 um²
+     - (9,329 + 8,557) / 0.52 = 34,396 um²
    * - rows
-     - 412 rows of 0.27 um
+     - 432 rows of 0.27 um
    * - die
-     - 283.5 x 113.4 um (2.5:1)
+     - 297.0 x 118.8 um (2.5:1), 35,284 um²
    * - core
-     - 281.34 x 111.24 um, 31,296 um², 1.08 um inside the die
+     - 294.84 x 116.64 um, 34,390 um², 1.08 um inside the die
    * - starting utilization
-     - 16,329 / 31,296 = 52.2%
+     - 17,886 / 34,390 = 52.0%
 
-The floorplan script recomputes these from the synthesized netlist, and the
-outline is fixed at RTL freeze. Hold buffers on the SRAM inputs, scan flip-flops
-and clock buffers are added after the count and raise the utilization above the
-starting one.
+The outline is fixed at RTL freeze. Hold buffers on the SRAM inputs, scan
+flip-flops and clock buffers are added after the count and raise the
+utilization above the starting one.
 
 Regions
 -------
@@ -574,9 +574,9 @@ Bumps
 
 The bumps lie on a 50 um grid over the block, alternating VDD and VSS in both
 directions, and feed M9. The grid is centred on the die with a VDD bump at its
-south-west corner, which gives two rows of six and six bumps of each net on the
-estimated outline. Loure-PTW integration notes, section Power and bumps, lists
-the positions, which move with the outline if RTL freeze changes it. The drop
+south-west corner, which gives two rows of six, six bumps of each net, on the
+frozen outline. Loure-PTW integration notes, section Power and bumps, lists
+the positions. The drop
 analysis is fed at the M9 straps of each bump's net under its pad, taken as 16
 um square.
 
