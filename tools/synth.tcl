@@ -26,9 +26,6 @@ set parameters {}
 if {$walkers ne "default"} { lappend parameters -parameter WALKERS=$walkers }
 read_rtl -top ptw {*}$parameters {*}$sources
 
-# synchronizers and the reset bypass keep their own cells, so that no other logic joins a synchronizer's stages or the raw reset
-set_keep_hierarchy -ports ptw_sync ptw_reset_sync
-
 # registers as written, for the equivalence proof and the scan swap
 set_register_policy keep
 set_keep_registers
