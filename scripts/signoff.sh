@@ -6,7 +6,7 @@ log_dir=build/signoff_steps
 source scripts/steps.sh
 
 # layout and views
-step backend make backend
+step layout make finish gds bumps
 step views make views
 step macro-libs make macro-libs
 
