@@ -438,7 +438,7 @@ Size
 The outline is derived from the synthesized area at 52% starting utilization,
 at 2.5:1 with the long side south. The core margin is four rows, and the row
 count is rounded to an even number. The figures below come from the synthesis
-of the frozen RTL (run trial4 in the runs table), which counts 8,557 um² of
+of the frozen RTL (run trial6 in the runs table), which counts 8,557 um² of
 cells. The plan's first estimate was 7,000 um² for 48,000 cells.
 
 .. list-table::

@@ -64,3 +64,48 @@ area from the flow's report. A record of each run follows the table.
      - 0
      - 0
      - 19,600 placed
+   * - `trial2 <route_overflow.rst>`_
+     - ``a255800``
+     - global route
+     - 
+     - 
+     - 
+     - 1
+     - 
+     - 
+   * - `trial3 <route_overflow.rst>`_
+     - ``a3c75fc``
+     - global route
+     - 
+     - 
+     - 
+     - 2
+     - 
+     - 
+   * - `trial4 <route_overflow.rst>`_
+     - ``ac3fa08``
+     - GDS and views
+     - +61.8
+     - 0
+     - +8.9
+     - 2 (accepted)
+     - 0
+     - 
+   * - `trial6 <freeze.rst>`_
+     - ``f9dd092``
+     - GDS, views and a whole sign-off run
+     - +145.8
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 19,640 placed, 20,801 final
+   * - `trial8 <signoff_trial8.rst>`_
+     - ``485c097``
+     - GDS, views and a whole sign-off run
+     - +153.2 (sign-off +164)
+     - 0
+     - +9.2 (sign-off +9.0)
+     - 0
+     - 0
+     - 20,788 final
