@@ -100,3 +100,9 @@ min = 950
 [[goal]]
 figure = "bench_replies_per_kcycle"
 min = 950
+
+# outline fixed at RTL freeze: 297.0 x 118.8 um, 2.5:1 with the long side south, from 52% starting utilization of the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+min = 35283
+max = 35284
