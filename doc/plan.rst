@@ -10,7 +10,7 @@ AXI4 read port into a 256-line table-line cache, and returns one reply per miss.
 Host stores to page tables arrive as snoops. A snoop that hits invalidates the
 line and restarts every walk that used it.
 
-The block is one flat level in ASAP7 (top module ``ptw``), of about 48,000
+The block is one flat level in ASAP7 (top module ``ptw``), of about 59,100
 cells and nine SRAM macros. Its ports, formats, registers and the outcome of
 colliding requests are given in Loure-PTW interface. Measured figures are kept
 in the runs table, and none are quoted here.
@@ -45,7 +45,7 @@ Targets
    * - throughput
      - 950 or more misses, table lines and replies per 1,000 cycles in the workload run
    * - size
-     - about 48,000 cells at synthesis, set by ``WALKERS``
+     - about 59,100 cells at synthesis with ``WALKERS`` at 24 (first estimate 48,000)
 
 Units
 =====
@@ -96,8 +96,11 @@ Units
        synchronizer, reset synchronizer
 
 ``WALKERS`` may be set from 24 to 48. It is 24, the value whose synthesized
-cell count lies nearest 48,000. Hold, scan and clock tree buffers come on top
-of that count.
+cell count lies nearest the first estimate of 48,000: the first synthesis gave
+63,024 cells at 32 walkers and 53,731 at 24 (run sizing in the runs table). The
+frozen RTL synthesizes to 59,141 cells at 24 walkers (run trial8), and that
+count is the planned size. The first estimate was 23% low. Nothing is padded
+or cut to meet it. Hold, scan and clock tree buffers come on top of the count.
 
 Operation
 =========
@@ -417,7 +420,12 @@ Clocks, modes and crossings
      - 10 ns
 
 The ``clk`` tree is rooted at the north pin with a trunk to the centre of the
-core. The SRAM clock pins join the register tree rather than a separate macro
+core. The core clock skew is the spread of the ``clk``
+arrival over every core-clock register and SRAM clock pin, the latest late
+arrival less the earliest early one, with the constraints' 5% derates and
+propagated, extracted clocks. It must be 80 ps or less at SS, TT and FF. It is
+taken over all sinks, whether or not a path joins them, so it bounds what a
+chip-level tree sees at any pin of the block. The SRAM clock pins join the register tree rather than a separate macro
 tree. Flip-flops and clock buffers are LVT, and SLVT is used only where a path
 needs it. Clock gates are the kit's ICG cell behind ``ptw_clock_gate``, with
 ``scan_en`` as test enable. The ``pclk`` domain is the APB slave and its side
