@@ -5,8 +5,8 @@ cd "$(dirname "$0")/.."
 log_dir=build/ci
 source scripts/steps.sh
 
-# function: lock, design, bench and mutants by the sign-off command
-step function signoff run signoff/ptw.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+# function: lock, design, bench, coverage and mutants by the sign-off command
+step function signoff run signoff/ptw.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # four-state simulation of the RTL
 step four-state make four-state
