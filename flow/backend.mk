@@ -73,7 +73,7 @@ vt-mix: $(FINAL)/ptw.odb scripts/vt_mix.tcl
 	tclsh scripts/vt_mix.tcl $(FINAL)/ptw.v $(SLVT_LIMIT)
 
 # own checks on bad inputs: each must fail
-check-backend-cases: $(FINAL)/ptw.odb
+check-backend-cases: $(FINAL)/ptw.odb $(VIEWS)/ptw.gds
 	@mkdir -p $(BUILD)/cases
 	@for case in tests/cases/clock_skew_*; do \
 		if SKEW_NETLIST=$$case/ptw.v SKEW_SDC=$$case/clock.sdc \
@@ -86,6 +86,14 @@ check-backend-cases: $(FINAL)/ptw.odb
 		then echo "$$case: passed, but must fail"; exit 1; \
 		else echo "$$case: failed as it must"; grep -m3 FAIL $(BUILD)/cases/$$(basename $$case).log; fi; \
 	done
+	@for case in tests/cases/abstract_*; do \
+		lef=$(VIEWS)/ptw.lef; pins=flow/pin_order; \
+		test -f $$case/ptw.lef && lef=$$case/ptw.lef; \
+		test -f $$case/pin_order && pins=$$case/pin_order; \
+		if tclsh scripts/check_abstract.tcl $$lef $$pins > $(BUILD)/cases/$$(basename $$case).log 2>&1; \
+		then echo "$$case: passed, but must fail"; exit 1; \
+		else echo "$$case: failed as it must"; grep -m3 FAIL $(BUILD)/cases/$$(basename $$case).log; fi; \
+	done
 
 # hand-off views, one corner a session, from an SDC without the driving cell
 views: $(VIEWS)/ptw.gds
@@ -94,12 +102,15 @@ $(VIEWS)/ptw.gds: $(FINAL)/ptw.gds $(FINAL)/ptw.odb $(POWER_FREE_LIBS) flow/view
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/typical $(VIEWS)/slow $(VIEWS)/fast $(VIEWS)/func $(VIEWS)/shift
 	sed -e '/set_driving_cell/d' constraints/interfaces.sdc > $(VIEWS)/interfaces.sdc
 	sed -e 's|constraints/interfaces.sdc|$(VIEWS)/interfaces.sdc|' constraints/func.sdc > $(VIEWS)/func.sdc
-	VIEW_CORNER=typical VIEW_SDC=$(VIEWS)/func.sdc VIEW_SPEF=$(FINAL)/ptw.spef $(call layout,views,$(FINAL)/ptw.odb,$(VIEWS)/typical,)
+	for corner in typical slow fast; do \
+		VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS)/func.sdc VIEW_SPEF=$(FINAL)/ptw.spef VIEW_MACROS=$(BUILD)/macros \
+			$(call layout,views,$(FINAL)/ptw.odb,$(VIEWS)/$$corner,) || { tail -5 $(VIEWS)/$$corner/log; exit 1; }; \
+	done
 	tclsh scripts/check_abstract.tcl $(VIEWS)/typical/ptw.lef flow/pin_order
-	VIEW_CORNER=slow VIEW_SDC=$(VIEWS)/func.sdc VIEW_SPEF=$(FINAL)/ptw.spef $(call layout,views,$(FINAL)/ptw.odb,$(VIEWS)/slow,)
-	VIEW_CORNER=fast VIEW_SDC=$(VIEWS)/func.sdc VIEW_SPEF=$(FINAL)/ptw.spef $(call layout,views,$(FINAL)/ptw.odb,$(VIEWS)/fast,)
-	VIEW_MODE=func VIEW_SPEF=$(FINAL)/ptw.spef $(call layout,views_sdc,$(FINAL)/ptw.odb,$(VIEWS)/func,)
-	VIEW_MODE=shift VIEW_SPEF=$(FINAL)/ptw.spef $(call layout,views_sdc,$(FINAL)/ptw.odb,$(VIEWS)/shift,)
+	for mode in func shift; do \
+		VIEW_MODE=$$mode VIEW_SPEF=$(FINAL)/ptw.spef VIEW_MACROS=$(BUILD)/macros \
+			$(call layout,views_sdc,$(FINAL)/ptw.odb,$(VIEWS)/$$mode,) || { tail -5 $(VIEWS)/$$mode/log; exit 1; }; \
+	done
 	cp $(VIEWS)/typical/ptw.lef $(VIEWS)/typical/ptw_tt.lib $(VIEWS)/slow/ptw_ss.lib $(VIEWS)/fast/ptw_ff.lib \
 		$(VIEWS)/func/ptw_func.sdc $(VIEWS)/shift/ptw_shift.sdc $(FINAL)/ptw.v $(FINAL)/ptw.spef flow/pin_order $(VIEWS)/
 	cp $(FINAL)/ptw.gds $@

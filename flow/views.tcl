@@ -12,14 +12,15 @@ foreach lib $slow_libs {
     read_liberty [string map [list _SS_ _${tag}_] $lib]
 }
 foreach name $macro_names {
-    read_liberty build/macros/$name.lib
+    read_liberty $::env(VIEW_MACROS)/$name.lib
 }
 read_db $::env(STAGE_IN)
+
+read_spef $::env(VIEW_SPEF)
 
 # timing model from an SDC without the driving cell, which the model would count into every arc
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-read_spef $::env(VIEW_SPEF)
 set name [dict get {slow ss typical tt fast ff} $corner]
 write_timing_model -library_name ptw_$name -cell_name $top $out/ptw_$name.lib
 

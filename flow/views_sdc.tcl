@@ -9,12 +9,12 @@ foreach lib $slow_libs {
     read_liberty $lib
 }
 foreach name $macro_names {
-    read_liberty build/macros/$name.lib
+    read_liberty $::env(VIEW_MACROS)/$name.lib
 }
 read_db $::env(STAGE_IN)
 
-# the mode's constraints as the routed block reads them, port delays resolved against its tree
+# the mode's constraints as the routed block reads them, port delays resolved against its extracted tree
+read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
-read_spef $::env(VIEW_SPEF)
 write_sdc $out/ptw_$mode.sdc
