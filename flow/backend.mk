@@ -11,7 +11,7 @@ FINAL := $(BUILD)/final
 VIEWS := $(BUILD)/views
 SLVT_LIMIT := 0.35
 
-.PHONY: cts cts_repair route eco finish gds views macro-libs bumps clock-skew vt-mix check-backend-cases backend clean-backend
+.PHONY: cts cts_repair route eco finish gds views model-compare macro-libs bumps clock-skew vt-mix check-backend-cases backend clean-backend
 
 # SRAM Liberty without power
 macro-libs: $(POWER_FREE_LIBS)
@@ -94,6 +94,18 @@ check-backend-cases: $(FINAL)/ptw.odb $(VIEWS)/ptw.gds
 		then echo "$$case: passed, but must fail"; exit 1; \
 		else echo "$$case: failed as it must"; grep -m3 FAIL $(BUILD)/cases/$$(basename $$case).log; fi; \
 	done
+	@for case in tests/cases/model_compare_*; do \
+		out=$(BUILD)/cases/$$(basename $$case); \
+		rm -rf $$out && mkdir -p $$out; \
+		sed -f $$case/edit.sed $(VIEWS)/ptw_tt.lib > $$out/ptw_tt.lib; \
+		COMPARE_SIDE=block COMPARE_CORNER=typical COMPARE_VIEWS=$(VIEWS) COMPARE_MACROS=$(BUILD)/macros COMPARE_OUT=$$out \
+			$(call check_script,scripts/model_compare.tcl,$$out/block.log) || { tail -3 $$out/block.log; exit 1; }; \
+		if COMPARE_SIDE=model COMPARE_CORNER=typical COMPARE_VIEWS=$(VIEWS) COMPARE_MODEL=$$out/ptw_tt.lib COMPARE_OUT=$$out \
+			$(call check_script,scripts/model_compare.tcl,$$out/model.log); \
+		then echo "$$case: passed, but must fail"; exit 1; \
+		elif grep -q FAIL $$out/typical.table; then echo "$$case: failed as it must"; grep -m3 FAIL $$out/typical.table; \
+		else echo "$$case: stopped without a verdict"; tail -3 $$out/model.log; exit 1; fi; \
+	done
 
 # hand-off views, one corner a session, from an SDC without the driving cell
 views: $(VIEWS)/ptw.gds
@@ -115,7 +127,20 @@ $(VIEWS)/ptw.gds: $(FINAL)/ptw.gds $(FINAL)/ptw.odb $(POWER_FREE_LIBS) flow/view
 		$(VIEWS)/func/ptw_func.sdc $(VIEWS)/shift/ptw_shift.sdc $(FINAL)/ptw.v $(FINAL)/ptw.spef flow/pin_order $(VIEWS)/
 	cp $(FINAL)/ptw.gds $@
 
+# each corner's timing model in a wrapper against the routed block, flat, with the same port constraints
+COMPARE := $(BUILD)/model_compare
+model-compare: $(VIEWS)/ptw.gds scripts/model_compare.tcl
+	rm -rf $(COMPARE) && mkdir -p $(COMPARE)
+	for corner in slow typical fast; do \
+		for side in block model; do \
+			COMPARE_SIDE=$$side COMPARE_CORNER=$$corner COMPARE_VIEWS=$(VIEWS) COMPARE_MACROS=$(BUILD)/macros COMPARE_OUT=$(COMPARE) \
+				$(call check_script,scripts/model_compare.tcl,$(COMPARE)/$$corner.$$side.log) \
+				|| { tail -3 $(COMPARE)/$$corner.$$side.log; cat $(COMPARE)/$$corner.table 2>/dev/null; exit 1; }; \
+		done; \
+	done
+	cat $(COMPARE)/slow.table $(COMPARE)/typical.table $(COMPARE)/fast.table
+
 backend: finish gds bumps clock-skew vt-mix
 
 clean-backend:
-	rm -rf $(BUILD)/cts $(BUILD)/cts_repair $(BUILD)/route $(BUILD)/eco $(FINAL) $(VIEWS) $(BUILD)/macros $(BUILD)/cases
+	rm -rf $(BUILD)/cts $(BUILD)/cts_repair $(BUILD)/route $(BUILD)/eco $(FINAL) $(VIEWS) $(COMPARE) $(BUILD)/macros $(BUILD)/cases
