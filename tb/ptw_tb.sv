@@ -152,6 +152,11 @@ module ptw_tb;
   longint window_replies = 0;
   longint window_lines = 0;
   longint window_beats = 0;
+  longint window_snoops = 0;
+  longint window_toggled_bits = 0;
+  longint window_line_pairs = 0;
+  logic [511:0] last_beat_data;
+  bit last_beat_seen = 1'b0;
   bit group_counted[int];
   longint outcomes_total[bit [3:0]];
 
@@ -2284,6 +2289,16 @@ module ptw_tb;
     endtask
 
     // power virus run
+    // the figures are shares of the window's cycles: misses, snoops and beats taken, and the bits that change
+    // between successive beats; the walkers' and macros' shares are measured at their pins by the virus probe
+    function automatic void virus_figure(string name, longint count, longint total, real low, real high = 1.0);
+      real value;
+      value = (total > 0) ? real'(count) / real'(total) : 0.0;
+      $display("FIGURE virus_%s %0.3f", name, value);
+      if (value < low || value > high)
+        fail($sformatf("virus figure %s %0.3f outside %0.3f..%0.3f", name, value, low, high));
+    endfunction
+
     task automatic virus_test();
       target_t recent[$];
       target_t target;
@@ -2293,7 +2308,16 @@ module ptw_tb;
       longint start;
       longint stalls;
       int length;
+      int merge_pct;
+      int recent_count;
+      int snoop_pct;
       realtime start_ns;
+      merge_pct = 70;
+      recent_count = 8;
+      snoop_pct = 100;
+      void'($value$plusargs("virus_merge_pct=%d", merge_pct));
+      void'($value$plusargs("virus_recent=%d", recent_count));
+      void'($value$plusargs("virus_snoop_pct=%d", snoop_pct));
       setup_roots();
       length = 4000;
       for (int i = 0; i < 1500; i++) begin
@@ -2315,20 +2339,22 @@ module ptw_tb;
       start = cycle;
       start_ns = $realtime;
       stalls = 0;
+      in_window = 1'b1;
       for (int n = 0; n < length; n++) begin
         if (miss_queue.size() < 2) begin
-          if (recent.size() > 0 && chance(30)) begin
+          if (recent.size() > 0 && chance(merge_pct)) begin
             target = recent[rng_below(recent.size())];
             push_miss(target.context_id, {target.vpn[35:3], 3'(rng64())}, 4'(rng64()));
           end else begin
             target = pool[rng_below(pool.size())];
             recent.push_back(target);
-            if (recent.size() > 16)
+            if (recent.size() > recent_count)
               void'(recent.pop_front());
             push_miss(target.context_id, target.vpn, 4'(rng64()));
           end
         end
-        if (snoop_queue.size() < 2) begin
+        // a weakened stimulus for the check's bad case leaves some cycles without a snoop
+        if (snoop_queue.size() < 2 && (snoop_pct >= 100 || chance(snoop_pct))) begin
           if (chance(4)) begin
             target = pool[rng_below(pool.size())];
             void'(model.path_lines(target.context_id, target.vpn, lines));
@@ -2345,10 +2371,15 @@ module ptw_tb;
         if (miss_valid && miss_ready !== 1'b1)
           stalls++;
       end
+      in_window = 1'b0;
       $display("FIGURE virus_start_ns %0d", longint'(start_ns));
       $display("FIGURE virus_end_ns %0d", longint'($realtime));
+      virus_figure("miss_rate", window_misses, cycle - start, 0.60);
+      virus_figure("snoop_rate", window_snoops, cycle - start, 0.99);
+      virus_figure("line_rate", window_beats, cycle - start, 0.75);
+      virus_figure("toggle", window_toggled_bits, 512 * window_line_pairs, 0.40, 0.60);
       $display("virus: %0d cycles, %0d misses, %0d replies, %0d snoops, %0d beats, intake stalled %0d cycles",
-               cycle - start, misses_accepted, replies, snoops_accepted, beats_returned, stalls);
+               cycle - start, window_misses, window_replies, window_snoops, window_beats, stalls);
       wait_quiet(40000, 10);
     endtask
 
@@ -2437,6 +2468,8 @@ module ptw_tb;
       if (trace)
         $display("trace %0d snoop id %02h line %010h store %0d", cycle, waiting.id, waiting.address, waiting.store);
       snoops_accepted++;
+      if (in_window)
+        window_snoops++;
       last_snoop_handshake_cycle = cycle;
     end
 
@@ -2520,8 +2553,15 @@ module ptw_tb;
       if (trace)
         $display("trace %0d beat id %02h resp %0d last %0d", cycle, m_axi_rid, m_axi_rresp, m_axi_rlast);
       beats_returned++;
-      if (in_window)
+      if (in_window) begin
         window_beats++;
+        if (last_beat_seen) begin
+          window_toggled_bits += longint'($countones(m_axi_rdata ^ last_beat_data));
+          window_line_pairs++;
+        end
+      end
+      last_beat_data = m_axi_rdata;
+      last_beat_seen = 1'b1;
     end
     if (checks_on && !core_in_reset && $isunknown(m_axi_rready))
       env.fail("m_axi_rready unknown");
