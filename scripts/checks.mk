@@ -15,7 +15,10 @@ RANDOM_START = ptw_generation fakeram_256x128 fakeram7_64x256 fakeram_256x64 fak
 SCAN_NETLIST ?= $(BUILD)/detail/ptw.v
 $(BUILD)/detail/ptw.v: $(BUILD)/detail/ptw.odb ;
 
-.PHONY: four-state scan-shift check-cases-sim
+# the testbench's power virus run with the probe of the walkers and the macro pins
+VIRUS_SOURCES = tb/ptw_tb_pkg.sv tb/ptw_ref_model.sv tb/ptw_tb.sv tests/virus_macros_tb.sv $(SRAM_MODELS) $(RTL)
+
+.PHONY: four-state scan-shift virus-macros check-cases-sim
 
 # four-state simulation of the RTL: no control output unknown from reset on
 four-state:
@@ -23,6 +26,13 @@ four-state:
 	status=0; \
 	$(call simulate,tests/xcheck_tb.sv $(SRAM_MODELS) $(RTL),$(RTL_CELL_MODELS),xcheck_tb,$(SIM_SEED),$(CHECKS)/four_state/log,,$(RANDOM_START)) || status=$$?; \
 	sh scripts/four_state.sh judge $(CHECKS)/four_state/log $$status
+
+# power virus figures of the walkers and the nine macros, each held to its bound in the specification
+virus-macros:
+	rm -rf $(CHECKS)/virus_macros && mkdir -p $(CHECKS)/virus_macros
+	status=0; \
+	$(call simulate,$(VIRUS_SOURCES) +test=virus,$(RTL_CELL_MODELS),virus_macros_tb,$(SIM_SEED),$(CHECKS)/virus_macros/log,,,zero) || status=$$?; \
+	sh scripts/virus_macros.sh judge $(CHECKS)/virus_macros/log $$status
 
 # scan shift through every chain of the netlist
 scan-shift: $(SCAN_NETLIST)
@@ -41,6 +51,13 @@ check-cases-sim: $(SCAN_NETLIST)
 		status=0; \
 		$(call simulate,tests/xcheck_tb.sv $(SRAM_MODELS) $$out/rtl/*.v,$(RTL_CELL_MODELS),xcheck_tb,$(SIM_SEED),$$out/log,,$(RANDOM_START)) || status=$$?; \
 		sh scripts/four_state.sh expect $$out/log $$status "$$(cat $$case/expect)" > $$out/expect.log || { cat $$out/expect.log; exit 1; }; \
+		echo "$$case: failed as it must"; cat $$out/expect.log; \
+	done
+	@for case in tests/cases/virus_macros_*; do \
+		out=$(CHECKS)/cases/$$(basename $$case); \
+		rm -rf $$out && mkdir -p $$out; \
+		$(call simulate,$(VIRUS_SOURCES) +test=virus $$(cat $$case/plusargs),$(RTL_CELL_MODELS),virus_macros_tb,$(SIM_SEED),$$out/log,,,zero) || true; \
+		sh scripts/virus_macros.sh expect $$out/log "$$(cat $$case/expect)" > $$out/expect.log || { cat $$out/expect.log; exit 1; }; \
 		echo "$$case: failed as it must"; cat $$out/expect.log; \
 	done
 	@for case in tests/cases/scan_shift_*; do \
