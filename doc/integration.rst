@@ -3,12 +3,15 @@ Loure-PTW integration notes
 =============================
 
 Loure-PTW is delivered as one hard block, ``ptw``, placed flat with its nine
-SRAMs inside. Its outline is a 2.5:1 rectangle with the long side south, about
-283.5 x 113.4 um until RTL freeze fixes it (Loure-PTW specification, section
+SRAMs inside. Its outline is a 2.5:1 rectangle of 297.0 x 118.8 um with the
+long side south, fixed at RTL freeze (Loure-PTW specification, section
 Floorplan). The wide interfaces leave the south edge towards the fabric and the
 L2 TLBs. APB, clocks, resets and scan leave the north edge. The block uses M1 to
 M7 for signals and M8 and M9 for its power mesh, and takes its supply from
 bumps over it. Port behaviour is given in Loure-PTW interface.
+
+The block is not signed off yet. The figures below come from the routed layout
+of run trial8, and the open items are listed in Known limits.
 
 Clocks
 ======
@@ -31,10 +34,56 @@ Clocks
      - asynchronous to ``clk``, times the APB ports and scan chain 15
 
 The block builds its own ``clk`` tree from the north pin, with a skew target of
-80 ps inside the block. Port timing in the Liberty views counts from the clock
-pin, so the insertion delay of the block's tree is part of each arc. The two
-clocks may be stopped independently, but a reset needs its clock running (see
-Resets).
+80 ps inside the block. The Liberty views count port timing from the clock
+pins, so the insertion delay of the block's tree is part of each arc, and they
+carry the tree itself as minimum and maximum clock tree path arcs on ``clk``.
+The two clocks may be stopped independently, but a reset needs its clock
+running (see Resets).
+
+The table gives the ``clk`` arrival at the block's register clock pins (rising
+edge) and the worst hold slack between the block's own registers, at each
+corner, from run trial8 (``make model-compare``, run record "Timing models
+against the routed block (trial8)"). Arrivals count from the pin driven by
+BUFx2_ASAP7_75t_L, as the constraints assume. The reference arrival is that of
+the register from which the port budgets count, early to late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 20 20 15 15
+
+   * - corner
+     - arrival with the 5% derates (ps)
+     - arrival without derates (ps)
+     - model's clock tree path (ps)
+     - reference arrival (ps)
+     - worst hold inside (ps)
+   * - SS
+     - 225.3 to 316.1
+     - 237.1 to 301.0
+     - 238.0 to 302.0
+     - 238.8 to 284.5
+     - +22.6
+   * - TT
+     - 166.0 to 237.2
+     - 174.7 to 225.9
+     - 175.5 to 226.8
+     - 176.1 to 208.3
+     - +15.4
+   * - FF
+     - 130.2 to 191.9
+     - 137.1 to 182.8
+     - 138.0 to 183.8
+     - 141.8 to 163.9
+     - +9.2
+
+The chip's tree should clock the registers that face the south ports at the
+block's ``clk`` pin arrival plus the reference arrival, so that each port keeps
+the budget given in Port budgets. The models' clock tree path arcs give the same
+arrivals as the flat block within 1 ps. The worst hold inside the block lies on a
+scan input between two walker flip-flops. It is the margin that the block keeps
+for a slower clock edge at its pin and for flat timing at the chip, and it must
+stay positive there. These figures will change with the closing layout's tree
+and are written again by ``make model-compare``.
 
 Resets
 ======
@@ -45,25 +94,53 @@ two-flop synchronizer on its own clock. Either reset may be applied alone. The
 minimum widths and the ports' behaviour in each reset are given in Loure-PTW
 interface, section Resets.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - reset
+     - what it clears
+     - what it keeps
+   * - ``rst_n`` alone
+     - walks, cached lines, filter entries, miss lists, queues, registers and
+       BIST state. ``miss_ready``, ``snp_ready`` and ``m_axi_rready`` fall in the
+       cycle in which ``rst_n`` falls, and misses taken before the reset get no
+       reply.
+     - the acks of snoops taken before the reset, and an offered AR until the
+       fabric takes it. APB accesses to core registers end with
+       ``apb_pslverr``.
+   * - ``presetn`` alone
+     - the APB slave and its side of the register handshake. ``apb_pready``,
+       ``apb_pslverr`` and ``apb_prdata`` are 0 and the APB inputs are ignored.
+     - every ``clk`` port and the core registers
+   * - both
+     - every flip-flop with a reset. An offered AR is withdrawn without being
+       taken.
+     - the ARID generation flip-flops, which have no reset
+
 The readies of the miss, snoop and R ports fall in the same cycle as ``rst_n``,
 because they are gated by the synchronizer's output. The chip should assert
 ``rst_n`` from a register on ``clk``, or early enough in a cycle to reach the
 neighbours within their input budget, so that the block and its neighbours
 agree on the last transfer before the reset.
 
-During a core reset the block still acks snoops taken before it and holds an
-offered AR until the fabric takes it. After the release the block takes and
-drops the beats of reads made before the reset, which it tells apart by the
-generation in ARID. The generation has two bits, so the fabric must return
-every read before the fourth core reset release after its AR. The L2 TLBs get
-no reply for misses taken before a core reset, and must drop those misses with
-the same reset.
+After a core reset the block takes and drops the beats of reads made before
+it, which it tells apart by the generation in ARID. The generation has two
+bits, so the fabric must return every read before the fourth core reset
+release after its AR. The L2 TLBs get no reply for misses taken before a core
+reset, and must drop those misses with the same reset.
 
-With ``presetn`` also low during a core reset, as at power-on, an offered AR is
-withdrawn without being taken, which AXI allows only while the fabric is in
-reset. Both resets may therefore be low together only while the fabric's read
-port is in reset too, and a reset of the block alone in a running chip uses
-``rst_n`` alone.
+Withdrawing an offered AR is allowed by AXI only while the fabric is in reset.
+Both resets may therefore be low together only while the fabric's read port is
+in reset too, as at power-on, and a reset of the block alone in a running chip
+uses ``rst_n`` alone.
+
+The block bounds each reset pin's path to its synchronizer by one core period
+(1.176 ns), counted without clock latency. That bound is the block's own and
+is checked on the block. At the chip, the release of each reset is timed by the
+models' recovery arcs on ``clk`` and ``pclk``, which already subtract the
+block's clock latency, so no bound that ignores clock latency may be put on a
+path into the model.
 
 In functional use ``scan_en`` and ``test_mode`` are tied to 0 and ``scan_in``
 may be tied to 0.
@@ -73,7 +150,8 @@ Pins
 
 The pin order file, ``flow/pin_order``, lists every pin one to a line, west to
 east along each edge, and is held fixed. The south edge follows the fabric's
-port list. The LEF abstract must match this file in names, edges and order.
+port list. The LEF abstract must match this file in names, edges and order,
+which ``make views`` checks before it completes.
 
 .. list-table::
    :header-rows: 1
@@ -120,17 +198,20 @@ port list. The LEF abstract must match this file in names, edges and order.
      - ``pclk``, ``clk``, ``presetn``, ``rst_n``, ``scan_en``, ``test_mode``,
        then ``scan_in[k]`` and ``scan_out[k]`` in pairs for k = 0 to 15
 
-The 822 south pins are spread evenly along the south edge on M5. The 119 north
-pins are on M5 at a 0.96 um pitch, centred on the north edge. Pins keep clear
-of the block's M5 power straps.
+In the lane interleave, R data pin *p*, counted from the west from 0, carries
+``m_axi_rdata`` bit (*p* mod 4) x 128 + *p* / 4 in integer division. The 822
+south pins are spread evenly along the south edge on M5. The 119 north pins are
+on M5 at a 0.96 um pitch, centred on the north edge. Pins keep clear of the
+block's M5 power straps.
 
 Port budgets
 ============
 
-The block assumes the external delays below, measured from the mean clock
-arrival at its port registers, and keeps its own paths within the internal
-budget. The chip's side of each path must fit the external delay. Every input
-is assumed driven by BUFx2_ASAP7_75t_L and every output loaded with 5 fF.
+The block assumes the external delays below, measured from the clock arrival at
+its reference register (see Clocks), and keeps its own paths within the
+internal budget. The chip's side of each path must fit the external delay.
+Every input is assumed driven by BUFx2_ASAP7_75t_L and every output loaded with
+5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -176,8 +257,8 @@ Outputs come from flip-flops, the readies through an AND with the core reset
 state and ``scan_out`` from the last flip-flop of its chain. The south inputs
 go into skid buffers or port registers, except ``rsp_ready`` and
 ``m_axi_arready``, which drive the load enables of the reply and AR output
-registers. The resets carry a bound of one core period (1.176 ns) and no hold
-check.
+registers. The resets carry the one-period bound described in Resets and no
+hold check.
 
 Scan
 ====
@@ -187,9 +268,28 @@ The block has 16 scan chains. Chains 0 to 14 hold the ``clk`` domain and chain
 needed. Both clocks shift at 10 ns. ``scan_en`` is 1 while shifting and is the
 test enable of the clock gates. ``test_mode`` is held at 1 through scan test and
 hands both resets straight to the tester, bypassing the synchronizers, whose
-flip-flops are not on a chain. A chain may invert its data, because ASAP7's scan
-flip-flop has only an inverted output. Chain lengths and order come from the
-layout and are recorded with the routed block.
+flip-flops are not on a chain. ASAP7's scan flip-flop has only an inverted
+output, so a chain may invert its data. Chain lengths come from the layout. In
+the final netlist of run trial8 they are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - chains
+     - flip-flops each
+     - data at ``scan_out``
+   * - 0 to 2, 4 to 6, 8 to 10, 12, 13
+     - 852
+     - as shifted in
+   * - 3, 7, 11, 14
+     - 853
+     - inverted
+   * - 15 (``pclk``)
+     - 88
+     - as shifted in
+
+The 12,872 scan flip-flops load in 853 shift cycles.
 
 Power and bumps
 ===============
@@ -203,9 +303,8 @@ The block's drop analysis assumes bumps on a 50 um grid centred on the block,
 alternating VDD and VSS in both directions, each feeding the M9 straps of its
 net under a 16 um pad. The chip must place its bumps at these positions
 relative to the block's origin (its south-west corner), or the drop analysis
-must be run again at the chip's positions. The positions below are for the
-frozen 297.0 x 118.8 um outline, as ``make signoff-bumps`` writes them from the final
-layout into the sign-off configuration.
+must be run again at the chip's positions. ``make signoff-bumps`` writes these
+positions from the final layout into the sign-off configuration.
 
 .. list-table::
    :header-rows: 1
@@ -239,49 +338,122 @@ grid from the bumps down to the cells. The drop in the package and bumps is the
 chip's and comes on top. The SRAM power used for the analysis is the
 specification's (20.0 mW in all at 850 MHz with an access on every cycle), not
 the macro models' own, and is listed in Loure-PTW specification, section Power.
-The IR map of the virus run is handed over with those figures.
+
+The whole sign-off run on trial8 read the figures below at the typical corner
+over the virus run's activity. They rest on typical-only SRAM views and the
+specification's SRAM power, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - value
+   * - power
+     - 44.6 mW, of which 20.0 mW SRAM and 4.0 mW clock
+   * - static drop, VDD
+     - 1.72% (12.1 mV), against 2.4%
+   * - static drop, VSS
+     - 1.12% (7.8 mV), against 2.4%
+
+The drop map of each rail, drawn to the limit, comes from that run's voltage
+table (``make ir-maps`` after a whole sign-off run) and is kept with the run
+records as ``ir_VDD.png`` and ``ir_VSS.png``. The highest drop lies in the
+south-east, over the R data path.
 
 Hand-off views
 ==============
 
-``make views`` builds the views from the routed block into ``build/views/``.
+``make views`` builds the views from the routed block into ``build/views/``, or
+into ``views/`` under the folder that ``BUILD`` names, and ``make signoff``
+builds them as one of its steps. Each timing model is written in a session of
+its own with one corner's libraries, because with several corners loaded the
+fast model takes the slow clock-to-output delays. Before it completes,
+``make views`` checks that the LEF abstract's pins match the pin order file in
+names, edges and order.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 36 40
+   :widths: 12 16 36 36
 
    * - view
      - file
-     - contents
+     - written from
+     - leaves out
    * - GDS
      - ``ptw.gds``
-     - layout with the macros merged in
+     - the final DEF, merged with the cells' and macros' layouts (``make gds``,
+       copied by ``make views``)
+     - metal fill, which the flow does not add
    * - LEF abstract
      - ``ptw.lef``
-     - outline, pins in the pin order, obstructions on M1 to M7, VDD and VSS
-       pins on M9
+     - the final database, in the typical session: the outline, 941 signal
+       pins on M5, VDD and VSS pins on the M9 straps, and obstructions over the
+       whole outline on M1 to M9
+     - antenna figures, and any routing track over the block
    * - Liberty
      - ``ptw_ss.lib``, ``ptw_tt.lib``, ``ptw_ff.lib``
-     - timing model at each corner, written from the routed block with
-       extracted parasitics, one corner at a time, with no driving cell on
-       the inputs
+     - the final database with its extracted parasitics and the ``func``
+       constraints without the driving cell, one corner a session, with the
+       SRAMs' typical views at every corner. Setup and hold arcs carry the
+       block's 5% derates, and clock-to-output arcs carry none, so the chip's
+       derate applies to them.
+     - the ``shift`` mode, clock uncertainty, port delays and loads, power,
+       the clock reconvergence credit that flat timing gives outputs (4 to
+       21 ps, see Timing models), the reset pins' one-period bound, and arcs
+       on the eighteen pins that are constant or reach no register
    * - netlist
      - ``ptw.v``
-     - routed netlist with scan, clock tree and hold buffers
+     - the final database, after fill, with the fill cells removed: scan
+       chains, clock tree, hold buffers and tap cells
+     - supply connections
    * - SPEF
      - ``ptw.spef``
-     - parasitics of the routed block (the kit has one RC set)
+     - extraction of the final database with coupling capacitance. The kit has
+       one set of extraction rules, so this one file serves SS, TT and FF.
+     - any corner-specific wire resistance or capacitance
    * - SDC
      - ``ptw_func.sdc``, ``ptw_shift.sdc``
-     - the block's constraints for each mode, in ps and fF
+     - each mode's constraints as the routed block reads them at SS with its
+       parasitics, in ps and fF. The port delays count from a named reference
+       register.
+     - the per-corner choice of reference register, which sign-off makes at
+       each corner
    * - pin order
      - ``pin_order``
-     - copy of ``flow/pin_order``
-   * - IR map
-     - ``ptw_ir.png``, ``ptw_ir.csv``
-     - static drop of the virus run on each rail, with the SRAM power it
-       assumed
+     - a copy of ``flow/pin_order``
+     -
 
-Before it writes the views, ``make views`` checks that the LEF abstract's pins
-match the pin order file. The block's figures at hand-off, and whether it is
-signed off, are in the runs table and the README.
+The drop maps are not built by ``make views``. They come from a whole sign-off
+run, as described in Power and bumps.
+
+Timing models
+=============
+
+``make model-compare`` times each corner's Liberty model in a wrapper with the
+block's ports and interface constraints against the routed block read flat,
+and prints the worst setup and hold slack of every interface at SS, TT and FF.
+On trial8, inputs agree within 1.1 ps at every corner. Outputs read 4.0 to
+20.9 ps less slack through the models. All but 2 ps of that is the clock
+reconvergence credit that the flat block takes and a model cannot, so the
+models err on the safe side there. Reset release, timed as the synchronizers' recovery checks,
+agrees within 0.9 ps. The figures and their causes are in the run record
+"Timing models against the routed block (trial8)".
+
+Known limits
+============
+
+- The block is not signed off. The core clock skew reads 94.4 ps with the 5%
+  derates at SS (66.7 ps without), against 80 ps, in the project's own check.
+  The closing layout will change the tree and the Clocks figures above.
+- SRAM timing and power rest on typical-only views, so the SS and FF models,
+  the power and the drop are estimates at every path through a macro.
+- A follower that counts a level its leader had already passed may read that
+  line a second time while its install is pending (design review A21). The
+  fabric then sees an occasional duplicate read, never wrong data.
+- The workload run reaches 952 misses, 953 lines and 952 replies per 1,000
+  cycles, just above the 950 target.
+- The router may accept up to two global-route edges that exceed only their
+  adjusted capacity at a data SRAM's edge. Trial8 had none.
+- Three mutants survive within the bars, and the protocol models run with
+  input budgets and do not check livelock (Protocol models).
