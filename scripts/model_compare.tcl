@@ -112,7 +112,7 @@ if {$side eq "block"} {
 
     # The port budgets count from a reference register inside the block. Here they count from virtual
     # clocks that arrive as that register does in the flat block, as a chip tree balanced to the block
-    # would clock the neighbours; the model's clock pins take the real clocks.
+    # would clock the neighbours. The model's clock pins take the real clocks.
     set stream [open $out/$corner.block]
     set reference [dict create]
     foreach line [split [read $stream] "\n"] {
