@@ -478,10 +478,11 @@ Regions
 -------
 
 Macros obstruct M1 to M4 only, so M5 to M7 cross them. Each macro pair is
-mirrored about a shared 10 um channel with its pins facing the channel, which
-leaves room for the pin wires and about five hold buffers per input. Macros
-keep a 2 um halo. The rows between the south pins and the macros (14 um) hold
-the port registers.
+mirrored about a shared 16 um channel with its pins facing the channel, which
+leaves room for the pin wires and about five hold buffers per input (a 10 um
+channel overflowed global routing at the data SRAMs' pin edges). The tag SRAM
+stands 10 um from the data SRAMs, and every macro keeps a 3 um halo. The rows
+between the south pins and the macros (14 um) hold the port registers.
 
 .. list-table::
    :header-rows: 1
@@ -504,7 +505,7 @@ the port registers.
    * - north
      - APB, clock, reset and scan pins, registers, BIST, synchronizers
 
-The data SRAMs stand 84 um tall in a 111 um core. The south edge holds 822 pins
+The data SRAMs stand 84 um tall in a 116.64 um core. The south edge holds 822 pins
 and the north edge 119, listed in Loure-PTW integration notes, section Pins.
 South pins are spread evenly along the edge, so the R group takes its east 64%
 and the other four groups the west 36%. R data enters in the fabric's bit
