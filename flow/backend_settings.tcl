@@ -5,6 +5,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_max_skew 40
 set clock_max_slew 50
 set clock_skew_limit 80
+# clock gate copies: each drives at most this many registers within a square of this side (um)
+set clock_gate_cell ICGx4_ASAP7_75t_L
+set clock_gate_sinks 24
+set clock_gate_span 40
 
 # timing repair
 set hold_margin 8

@@ -22,9 +22,75 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# clock gates copied to their registers
+# a walker's gated registers spread over most of the die's width, and one gate cell with a subtree of its
+# own behind it came out up to 40 ps later than the free registers; each group of registers near one
+# another now gets its own gate, sized to drive the group as a leaf buffer would
+proc sink_box {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+}
+proc split_sinks {iterms span size} {
+    lassign [sink_box $iterms] x0 y0 x1 y1
+    if {[llength $iterms] <= $size && ($x1 - $x0) <= $span && ($y1 - $y0) <= $span} {
+        return [list $iterms]
+    }
+    set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 0 : 1}]
+    set keyed [lmap iterm $iterms { list [lindex [[$iterm getInst] getLocation] $axis] $iterm }]
+    set sorted [lmap pair [lsort -integer -index 0 $keyed] { lindex $pair 1 }]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span $size] [split_sinks [lrange $sorted $half end] $span $size]
+}
+proc place_at_centre {inst iterms} {
+    lassign [sink_box $iterms] x0 y0 x1 y1
+    $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    $inst setPlacementStatus PLACED
+}
+
+set gate_master [$db findMaster $clock_gate_cell]
+set gate_span [expr {round($clock_gate_span * $dbu)}]
+set gates 0
+set copies 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set sinks [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set iterm
+    }]
+    set groups [split_sinks $sinks $gate_span $clock_gate_sinks]
+    foreach group [lrange $groups 1 end] {
+        set name clock_gate_copy_$copies
+        set copy [odb::dbInst_create $block $gate_master $name]
+        foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        place_at_centre $copy $group
+        incr copies
+    }
+    $gate swapMaster $gate_master
+    place_at_centre $gate [lindex $groups 0]
+    incr gates
+}
+puts "cts: $gates clock gates with $copies copies"
+detailed_placement
+
 # register tree
+# built for skew alone, since the skew limit binds and setup has margin
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
+    -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none -no_timing
 
 # tree cells and nets from the clock port down
 proc tree_cell {inst} {
@@ -70,7 +136,21 @@ proc centre {box} {
 }
 
 # SRAM clock pins back on the register tree
-# each SRAM gets a sibling of the nearest leaf driver, on the same parent net, so its pin sits at the registers' depth
+# each SRAM pin gets a buffer beside it, hung from the input of the nearest leaf driver or from the level
+# above, and sized so that the pin's arrival lies nearest the middle of the registers' arrivals
+estimate_parasitics -placement
+set arrivals {}
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+    set clock_pin [get_pins "[$inst getName]/CLK"]
+    if {[get_full_name [get_property $clock_pin clocks]] ne "clk"} continue
+    lappend arrivals [get_property $clock_pin arrival_max_rise]
+}
+set target [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}]
+puts [format "cts: registers clocked from %.1f to %.1f ps, SRAM target %.1f ps" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
+
 set index 0
 foreach pin $sram_pins {
     lassign [centre [$pin getBBox]] px py
@@ -86,12 +166,16 @@ foreach pin $sram_pins {
             set best_distance $distance
         }
     }
-    set parent [[$best findITerm A] getNet]
+    set parents [list [[$best findITerm A] getNet]]
+    set upper [driver [lindex $parents 0]]
+    if {$upper ne "NULL" && [tree_cell $upper]} {
+        lappend parents [[$upper findITerm A] getNet]
+    }
+
     set name clock_sram_$index
     set buffer [odb::dbInst_create $block [$best getMaster] $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
     $pin connect $net
     # beside the pin, out in the channel that the pins face
@@ -99,8 +183,28 @@ foreach pin $sram_pins {
     set side [expr {$px < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
     $buffer setLocation [expr {int($px + $side * 2.0 * $dbu)}] [expr {int($py)}]
     $buffer setPlacementStatus PLACED
-    puts [format "cts: %s clock from %s (%.1f um away) through %s" [[$pin getInst] getName] [$best getName] \
-        [expr {$best_distance / $dbu}] $name]
+
+    set choice {}
+    set choice_error inf
+    foreach parent $parents {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $parent
+        foreach master $clock_buffers {
+            $buffer swapMaster [$db findMaster $master]
+            estimate_parasitics -placement
+            set arrival [get_property [get_pins "[[$pin getInst] getName]/clk"] arrival_max_rise]
+            if {abs($arrival - $target) < $choice_error} {
+                set choice [list $parent $master $arrival]
+                set choice_error [expr {abs($arrival - $target)}]
+            }
+        }
+    }
+    lassign $choice parent master arrival
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $parent
+    $buffer swapMaster [$db findMaster $master]
+    puts [format "cts: %s clock through %s (%s) from %s, %.1f ps" [[$pin getInst] getName] $name $master \
+        [[driver $parent] getName] $arrival]
     incr index
 }
 global_connect
