@@ -17,11 +17,10 @@ set setup_margin 10
 set eco_hold_margin 5
 
 # routing
-set layer_adjustment {M2 0.1 M3 0.1 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
-# gcells cut by a data SRAM's edge keep only their M6 tracks, and the wires that cross the west data SRAM
-# to its channel-side pins leave one or two such edges one track over their adjusted capacity, with free
-# tracks beside them; up to two are carried on to detailed routing, which must then close with no violation
-set overflow_accepted 2
+# no reserve on M4 to M7: over a macro and at its pin edge only these layers are open, and a gcell row that
+# a strap pair crosses keeps three to eight tracks, so a reserve there turned edges with free tracks into
+# overflow at the data SRAMs' pin edges
+set layer_adjustment {M2 0.05 M3 0.05 M4 0 M5 0 M6 0 M7 0}
 
 # finishing
 set filler_cells [concat {*}[lmap flavour {L SL R} { list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]]

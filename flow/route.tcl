@@ -15,14 +15,10 @@ foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# global route; overflow beyond the accepted edges stops the stage
-set overflow_limit $overflow_accepted
-if {[info exists ::env(ROUTE_OVERFLOW_LIMIT)]} {
-    set overflow_limit $::env(ROUTE_OVERFLOW_LIMIT)
-}
+# global route; any gcell edge over capacity stops the stage
 file delete $out/congestion.rpt $out/congestion_after_repair.rpt
 global_route -congestion_report_file $out/congestion.rpt -congestion_iterations 100 -verbose
-if {[overflow $out/congestion.rpt] > $overflow_limit} {
+if {[overflow $out/congestion.rpt] > 0} {
     error "global route: [overflow $out/congestion.rpt] gcell edges over capacity, see $out/congestion.rpt"
 }
 puts "route: [overflow $out/congestion.rpt] gcell edges over capacity"
@@ -39,7 +35,7 @@ detailed_placement
 
 # the repaired placement routed again from scratch, which clears what an incremental pass leaves over
 global_route -congestion_report_file $out/congestion_after_repair.rpt -congestion_iterations 100
-if {[overflow $out/congestion_after_repair.rpt] > $overflow_limit} {
+if {[overflow $out/congestion_after_repair.rpt] > 0} {
     error "global route after repair: [overflow $out/congestion_after_repair.rpt] gcell edges over capacity"
 }
 puts "route: [overflow $out/congestion_after_repair.rpt] gcell edges over capacity after repair"
