@@ -7,6 +7,8 @@ import zlib
 
 BIN_UM = 2.0
 SCALE = 3
+REGION_UM = 25.0
+REGIONS = 5
 
 
 def read_drops(path, net, supply):
@@ -71,6 +73,16 @@ def main():
     write_png(out, columns * SCALE, rows * SCALE, pixels)
     peak = max(drop for _, _, drop in points)
     print(f"ir_map: {net} worst drop {peak * 1000:.2f} mV ({100 * peak / supply:.2f}% of {supply} V), scale to {limit}%, {out}")
+
+    # worst regions; the grid is resistive, so the drop at 1.25 times the power is 1.25 times this one
+    regions = {}
+    for x, y, drop in points:
+        key = (int(x / REGION_UM), int(y / REGION_UM))
+        regions[key] = max(regions.get(key, 0.0), drop)
+    for (column, row), drop in sorted(regions.items(), key=lambda item: -item[1])[:REGIONS]:
+        print(f"ir_map: {net} region x {column * REGION_UM:.0f}-{(column + 1) * REGION_UM:.0f} um, "
+              f"y {row * REGION_UM:.0f}-{(row + 1) * REGION_UM:.0f} um: {drop * 1000:.2f} mV, "
+              f"{100 * drop / supply:.2f}% ({125 * drop / supply:.2f}% at 1.25 times)")
 
 
 main()
