@@ -11,7 +11,7 @@ step views make views
 step macro-libs make macro-libs
 
 # the sign-off command, every check
-step signoff signoff run signoff/ptw.toml --out build/signoff/ptw
+step signoff signoff run signoff/ptw.toml --out build/signoff/ptw --record
 step ir-maps make ir-maps
 
 # own checks on the final layout and the RTL
@@ -19,6 +19,7 @@ step four-state make four-state
 step scan-shift make scan-shift SCAN_NETLIST=build/final/ptw.v
 step clock-skew make clock-skew
 step vt-mix make vt-mix
+step model-compare make model-compare
 step check-placed make check-placed
 
 # own checks fail on their bad inputs
