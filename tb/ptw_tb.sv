@@ -236,6 +236,8 @@ module ptw_tb;
     bit [3:0] permissions;
   } target_t;
 
+  typedef target_t target_list_t[$];
+
   target_t pool[$];
   bit [31:0] pool_root[16];
   bit ar_seen_before_reset = 1'b0;
@@ -1841,8 +1843,137 @@ module ptw_tb;
         fail($sformatf("long merge list gave %0d replies, expected 300", replies - replies_before));
     endtask
 
+    // one pass over the targets, a miss every eight cycles so that installs find free tag SRAM cycles
+    task automatic walk_pass(target_t targets[$], output longint count);
+      longint earlier;
+      earlier = reads_issued;
+      foreach (targets[i]) begin
+        push_target(targets[i]);
+        tick(8);
+      end
+      wait_quiet(10000, 4);
+      count = reads_issued - earlier;
+    endtask
+
+    // passes until one reads no line, so that each target's lines are all cached
+    task automatic walk_until_cached(target_t targets[$], string what);
+      longint count;
+      int pass;
+      pass = 0;
+      do begin
+        walk_pass(targets, count);
+        pass++;
+      end while (count != 0 && pass < 4);
+      if (count != 0)
+        fail($sformatf("%s: %0d lines still read in pass %0d", what, count, pass));
+    endtask
+
+    task automatic check_still_cached(target_t targets[$], string what);
+      longint count;
+      walk_pass(targets, count);
+      if (count != 0)
+        fail($sformatf("%s: %0d lines read again after snoops to the lines they replaced, whose filter entries must be clear",
+                       what, count));
+    endtask
+
+    // tables of one half of the filter sweep under root: a level-2 line of eight entries pointing to leaf
+    // tables with PA[13:12] of 0, 1, 2, 3, 0, 1, 2, 3, and in each leaf table one line in each of the
+    // half's cache sets; the upper lines lie in cache sets of the other half. The targets come in the
+    // order of the fills, leaf tables 0, 4, 1, 5, then 2, 6, 3, 7, and each table's lines in set order.
+    function automatic target_list_t sweep_targets(int half, bit [31:0] root);
+      target_list_t targets;
+      target_t target;
+      bit [31:0] level1_page;
+      bit [31:0] level2_page;
+      bit [31:0] leaf_pages[8];
+      int order[8];
+      bit [35:0] vpn;
+      bit [63:0] value;
+      bit [8:0] index;
+      int other;
+      order = '{0, 4, 1, 5, 2, 6, 3, 7};
+      other = 32 * (1 - half);
+      level1_page = new_page();
+      level2_page = new_page();
+      for (int p = 0; p < 8; p++)
+        leaf_pages[p] = page_with_low(2'(p % 4));
+      vpn = {6'(other + 3), 3'd0, 6'(other + 17), 3'd0, 6'(other + 29), 3'd0, 9'd0};
+      index = level_index(vpn, 0);
+      model.init_line(line_address(root, index), with_entry(line_or_blank(line_address(root, index)), index[2:0],
+                                                             make_entry(1'b1, 4'(rng64()), level1_page)));
+      index = level_index(vpn, 1);
+      model.init_line(line_address(level1_page, index), with_entry(blank_line(), index[2:0],
+                                                                   make_entry(1'b1, 4'(rng64()), level2_page)));
+      for (int p = 0; p < 8; p++) begin
+        index = level_index({vpn[35:12], 3'(p), 9'd0}, 2);
+        model.init_line(line_address(level2_page, index), with_entry(line_or_blank(line_address(level2_page, index)),
+                                                                     index[2:0], make_entry(1'b1, 4'(rng64()), leaf_pages[p])));
+      end
+      for (int step = 0; step < 8; step++)
+        for (int set = 32 * half; set < 32 * half + 32; set++) begin
+          value = rng64();
+          target.context_id = 4'd12;
+          target.vpn = {vpn[35:12], 3'(order[step]), 6'(set), 3'(set % 8)};
+          target.permissions = value[3:0] | 4'b0001;
+          index = level_index(target.vpn, 3);
+          model.init_line(line_address(leaf_pages[order[step]], index),
+                          with_entry(blank_line(), index[2:0], make_entry(1'b1, target.permissions, value[63:32])));
+          targets.push_back(target);
+        end
+      page_linked[level1_page] = 1'b1;
+      page_linked[level2_page] = 1'b1;
+      foreach (leaf_pages[p])
+        page_linked[leaf_pages[p]] = 1'b1;
+      return targets;
+    endfunction
+
+    // every filter entry is cleared when the cache way of its line is refilled. In each half of the cache
+    // sets, fills of the groups of leaf tables (0, 4, 1, 5), (2, 6, 3, 7) and (0, 4, 1, 5) again, one
+    // line per set at a time, replace the four lines of every set, which clears both ways of each of its
+    // filter sets over the sweep. The replaced lines are then snooped: a filter entry left valid would hit
+    // and clear the cache way that now holds a new line, so the new lines must all still be cached.
+    task automatic filter_clear_test();
+      bit [31:0] root;
+      target_list_t all;
+      target_list_t groups[3];
+      set_knobs(0, 100, 100, 6, 12);
+      root = new_page();
+      set_root(4'd12, root);
+      page_linked[root] = 1'b1;
+      for (int half = 0; half < 2; half++) begin
+        all = sweep_targets(half, root);
+        groups[0] = all[0:127];
+        groups[1] = all[128:255];
+        groups[2] = groups[0];
+
+        // upper lines first, then each group one line per set at a time
+        push_target(groups[0][0]);
+        wait_quiet(5000, 4);
+        for (int group = 0; group < 3; group++) begin
+          for (int step = 0; step < 4; step++)
+            walk_quarter(groups[group], step);
+          walk_until_cached(groups[group], $sformatf("filter sweep half %0d group %0d", half, group));
+          if (group > 0) begin
+            foreach (groups[group - 1][i])
+              snoop_only(line_of(groups[group - 1][i], 3));
+            wait_snoops();
+            check_still_cached(groups[group], $sformatf("filter sweep half %0d group %0d", half, group));
+          end
+        end
+      end
+    endtask
+
+    task automatic walk_quarter(target_list_t targets, int step);
+      for (int set = 0; set < 32; set++) begin
+        push_target(targets[32 * step + set]);
+        tick(8);
+      end
+      wait_quiet(10000, 4);
+    endtask
+
     task automatic snoop_test();
       setup_roots();
+      filter_clear_test();
       snoop_hit_test();
       lookup_race_test();
       fill_race_test();
@@ -1865,6 +1996,114 @@ module ptw_tb;
       wait_quiet();
     endtask
 
+    // a snoop aborts only the walks that it matches. A walker keeps the
+    // consumed-line records of its last walk until its next walk consumes those levels again. Walks B on
+    // walker slots freed in turn wait at level L for a held line while snoops reach a line sharing PA[21:6]
+    // with every line that any earlier walk of this case consumed: B must not be aborted, so each of its
+    // lines is read once. Then, from level 1 on, B is walked again with its upper lines cached and its
+    // level-L line held, and a snoop sharing PA[21:6] with its own line of level L-1 must abort it, so the
+    // held line is read twice.
+    task automatic abort_rule_test();
+      target_t walk;
+      line_addr_t lines[$];
+      line_addr_t history[$];
+      bit hosted[int];
+      int earlier[4];
+      int level;
+      int index;
+      set_knobs(0, 100, 100, 6, 12);
+      for (int k = 0; k < walkers; k++)
+        history.push_back({32'd0, 6'(k)});
+      index = 0;
+      while (hosted.size() < walkers && index < 2 * walkers) begin
+        level = index % 4;
+        park_walkers(first_unhosted(hosted));
+        walk = fresh_target(4'd7, history);
+        void'(model.path_lines(walk.context_id, walk.vpn, lines));
+        foreach (lines[k])
+          snoop_only(lines[k]);
+        wait_snoops();
+        foreach (lines[k])
+          earlier[k] = reads_of(lines[k]);
+        hold_line(lines[level]);
+        push_target(walk);
+        wait_read_of(lines[level], earlier[level]);
+        hosted[walker_reading(lines[level])] = 1'b1;
+        tick(4);
+        foreach (history[i])
+          snoop_only({~history[i][37:16], history[i][15:0]});
+        wait_snoops();
+        tick(4);
+        release_line(lines[level], cycle);
+        wait_quiet(5000, 2);
+        foreach (lines[k])
+          if (reads_of(lines[k]) != earlier[k] + 1)
+            fail($sformatf("abort rule, case %0d: level-%0d line %010h of a walk held at level %0d read %0d times around snoops to lines only earlier walks consumed, expected once",
+                           index, k, lines[k], level, reads_of(lines[k]) - earlier[k]));
+        if (level > 0)
+          partial_abort_check(walk, lines, level, index);
+        foreach (lines[k])
+          history.push_back(lines[k]);
+        release_parked();
+        index++;
+      end
+      if (hosted.size() < walkers)
+        fail($sformatf("abort rule: walks held on only %0d of %0d walker slots after %0d cases", hosted.size(), walkers, index));
+      note($sformatf("abort rule: %0d cases", index));
+    endtask
+
+    // parking this many walks puts the next walk on about that walker index
+    function automatic int first_unhosted(bit hosted[int]);
+      for (int w = 0; w < walkers; w++)
+        if (!hosted.exists(w))
+          return w;
+      return 0;
+    endfunction
+
+    // the walker index of the outstanding read of a line
+    function automatic int walker_reading(line_addr_t address);
+      foreach (reads[i])
+        if (reads[i].address == address)
+          return int'(reads[i].id[5:0]);
+      return -1;
+    endfunction
+
+    // a target of four levels none of whose lines shares PA[21:6] with a line of the list
+    function automatic target_t fresh_target(bit [3:0] context_id, line_addr_t avoid[$]);
+      target_t target;
+      line_addr_t lines[$];
+      bit clash;
+      do begin
+        target = make_target(context_id, 36'(rng64()));
+        void'(model.path_lines(target.context_id, target.vpn, lines));
+        clash = lines.size() != 4;
+        foreach (lines[k])
+          foreach (avoid[i])
+            if (lines[k][15:0] == avoid[i][15:0])
+              clash = 1'b1;
+      end while (clash);
+      return target;
+    endfunction
+
+    task automatic partial_abort_check(target_t target, line_addr_t lines[$], int level, int index);
+      int earlier;
+      snoop_only(lines[level]);
+      wait_snoops();
+      earlier = reads_of(lines[level]);
+      hold_line(lines[level]);
+      push_target(target);
+      wait_read_of(lines[level], earlier);
+      tick(4);
+      snoop_only({~lines[level - 1][37:16], lines[level - 1][15:0]});
+      wait_snoops();
+      tick(4);
+      release_line(lines[level], cycle);
+      wait_quiet(5000, 2);
+      if (reads_of(lines[level]) != earlier + 2)
+        fail($sformatf("abort rule, case %0d: a snoop sharing PA[21:6] with the consumed level-%0d line left the held level-%0d line %010h read %0d times, expected twice",
+                       index, level - 1, level, lines[level], reads_of(lines[level]) - earlier));
+    endtask
+
     // abort run
     task automatic abort_test();
       target_t set_targets[$];
@@ -1876,6 +2115,7 @@ module ptw_tb;
       bit [35:0] base;
       bit [31:0] root;
       setup_roots();
+      abort_rule_test();
 
       // eight walks with leaf lines in one cache set, aborted again and again with their reads out
       base = {6'd3, 9'd99, 9'd0, 9'd0};
@@ -2084,6 +2324,39 @@ module ptw_tb;
         set_root(4'(c), pool_root[c]);
     endtask
 
+    // with test_mode high the APB domain leaves reset as presetn rises, so a core reset that starts 12 ns
+    // later finds the APB domain out of reset and keeps an offered AR; through the synchronizer the APB
+    // domain would still be in reset and the AR would be withdrawn
+    task automatic reset_bypass_test();
+      target_t target;
+      wait_quiet();
+      test_mode = 1'b1;
+      arready_pct = 0;
+      target = make_target(4'd3, 36'(rng64()));
+      push_target(target);
+      while (m_axi_arvalid !== 1'b1)
+        tick();
+      tick(3);
+      @(negedge pclk);
+      presetn = 1'b0;
+      repeat (3) @(posedge pclk);
+      @(negedge pclk);
+      presetn = 1'b1;
+      #12;
+      core_reset_assert();
+      tick(4);
+      core_reset_release();
+      tick(4);
+      if (m_axi_arvalid !== 1'b1)
+        fail("test_mode high: an AR was withdrawn by a core reset that started 12 ns after presetn rose");
+      test_mode = 1'b0;
+      arready_pct = 100;
+      while (core_in_reset)
+        tick();
+      for (int c = 0; c < 15; c++)
+        set_root(4'(c), pool_root[c]);
+    endtask
+
     task automatic reset_test();
       bit [31:0] data;
       bit slverr;
@@ -2144,6 +2417,7 @@ module ptw_tb;
       random_traffic(200, 10, 0);
       wait_quiet();
       short_reset_during_access();
+      reset_bypass_test();
       random_traffic(200, 10, 0);
       wait_quiet();
     endtask
