@@ -450,8 +450,22 @@ cycle and ``snp_ack_id`` equal to its id, in cycle S0 + 4 at the latest. Acks
 come in the order the snoops were taken, one per cycle at most.
 
 A snoop whose line is cached, fetched, being installed or used by a walk
-invalidates the cached copy and restarts the walks that depend on it. Its
-effect on replies is given in Ordering.
+invalidates the cached copy and restarts the walks that depend on it. In S3 it
+restarts exactly these walks:
+
+- each walk that waits to look up, looks up or fetches the snooped line, except
+  a restarted walk whose first lookup, which reloads its root, is still in
+  flight;
+- each walk that has consumed, since its allocation or its last restart, a line
+  with the same PA[21:6] as the snooped line;
+- a walk allocated in S1 or S2 whose walker's previous walk had consumed such a
+  line.
+
+Because consumed lines are compared on PA[21:6] alone, a walk that never used
+the line can be restarted. No other walk is restarted. A restarted walk reads
+its lines again through the cache, so a restart shows at the AXI port as a line
+read again, after the beat of an outstanding read has been taken and dropped.
+The effect on replies is given in Ordering.
 
 AXI read port
 =============
@@ -684,6 +698,11 @@ testbench must accept both.
        taken. The rest of its list is kept, and the restarted walk replies to
        the misses not yet sent. The walk's own reply, if already sent, is not sent
        again.
+   * - a snoop to a line that no walk looks up, fetches or has consumed
+     - A walk that has consumed a line with the same PA[21:6] is restarted as
+       if it had used the snooped line, and so is a walk allocated in S1 or S2
+       whose walker's previous walk had consumed such a line. Every other walk
+       goes on as if the snoop had not come. Replies are unaffected.
    * - a reply already offered when a snoop hits its walk
      - The reply stays offered until taken, and may be taken after the ack. It
        is not sent again. Each miss gets one reply in all.

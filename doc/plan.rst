@@ -279,8 +279,27 @@ never miss one.
 Abort
 -----
 
-An abort comes from a snoop (in S3) or from a write to a root register. The
-aborted walk restarts at L0 with its miss list intact, taking the root of its
+An abort comes from a snoop (in S3) or from a write to a root register.
+
+A snoop aborts, in its S3 cycle, exactly the walks whose walker matched the
+snooped line in S1. A walker matches in either of two ways:
+
+- its current line equals the snooped line in full (PA[43:6]) while the walk
+  waits for a lookup of that line, looks it up or fetches it, and the walk is
+  not a restarted one whose root reload (the L1 stage of its first lookup after
+  the restart) is still in flight;
+- PA[21:6] of the snooped line equal PA[21:6] of a line that the walker's
+  records mark as consumed. The records are cleared when a walk is allocated
+  and when it is aborted, and a level is marked when the walk consumes its line,
+  from a hit or from a fill. They are not cleared when a walk ends.
+
+The walk aborted is the one on the walker in S3, so a walk allocated in S1 or S2
+is aborted when the records of the walker's previous walk matched. A walker
+that is idle in S3 aborts nothing. No other walk is aborted. The PA[21:6]
+compare can abort a walk that never used the snooped line, which costs a restart
+and never gives a wrong reply, and it never misses a walk that used it.
+
+The aborted walk restarts at L0 with its miss list intact, taking the root of its
 context in L1 of its first lookup. Its follow link is cleared, and its followers
 are released. A completion of that walker queued or being drained in the
 reply unit is dropped, and no reply of that walker is loaded into the output
@@ -629,9 +648,10 @@ access every cycle.
      -
      - 20.0 mW
 
-The 20.0 mW draw 28.6 mA at 0.70 V. The virus run, in which every walker is
-busy and each cycle brings a miss, a snoop and a line with about half its bits
-toggling, gives the activity for cell power. Its power and drop figures are in
+The 20.0 mW draw 28.6 mA at 0.70 V. The virus run, which keeps the walkers
+busy, offers a miss and a snoop in every cycle and returns lines that change
+about half their bits, gives the activity for cell power (see Power virus under
+Verification for its measured shares). Its power and drop figures are in
 the runs table. Hot spots are cleared with added straps and vias and by
 spreading clock buffers, and setup and hold are rechecked at both corners after
 each change.
@@ -657,14 +677,195 @@ this specification and Loure-PTW interface. Its runs are selected by
 sustains traffic and prints ``FIGURE misses_per_kcycle``, ``FIGURE
 lines_per_kcycle`` and ``FIGURE replies_per_kcycle``, each with a target of 950
 or more. With lookups taking every tag SRAM cycle the workload reaches its line
-rate from cache hits. The ``virus`` run gives the activity for power. It caches almost
-nothing, because a snoop in S1 every cycle leaves installs no filter SRAM
-cycle, so they are dropped. Each finding of the
-design review names the run that covers it (Design review). The bench also
-asserts the snoop ack bound and valid and ready stability on the reply and AR
-ports in every run.
+rate from cache hits. The ``virus`` run gives the activity for power and is
+described below. Each finding of the design review names the run that covers it
+(Design review). The bench also asserts the snoop ack bound and valid and ready
+stability on the reply and AR ports in every run.
+
+Power virus
+-----------
+
+The ``virus`` run offers a miss and a snoop in every cycle of a 4,000-cycle
+window, whose ends it prints as ``FIGURE virus_start_ns`` and ``FIGURE
+virus_end_ns`` for the power analysis. Its 1,500 walk targets spread over 15
+contexts, 40% of them sharing upper levels with an earlier target, and every
+entry of their leaf lines holds random bits, so the fabric returns lines with
+about half their bits changed from the line before. Of its misses, 70% take
+the leaf line of one of the last eight walks allocated, with a random entry, and
+merge where that walk has not yet consumed the leaf. Its snoops go to random
+lines, and one in 25 is a store to a leaf line of a target. A snoop in S1 in
+every cycle leaves installs no filter SRAM cycle, so each install is dropped and
+the cache holds almost nothing.
+
+Each figure is a share of the window's cycles (walker-cycles for the walkers,
+beat pairs for the toggling), printed as ``FIGURE virus_<name>`` with three
+decimals. The bench measures the first four at the ports and ends in BENCH FAIL
+when one lies outside its bounds. The others are taken inside the block, at the
+walkers' busy bits and at the chip enable of each macro instance. The sign-off
+command's bench must not reach inside the design, so ``make virus-macros`` runs
+the same ``virus`` run in the simulator under a probe
+(``tests/virus_macros_tb.sv``), which fails the run through the bench's own
+fail path. A macro access is a rising ``clk`` edge with the macro's ``ce_in``
+high. The measured values come from the bench of commit ``d4dadba``, the first
+four from the sign-off command's bench run and the others from ``make
+virus-macros``. The two simulators start the window 180 ns apart, so the port
+figures of the second run differ in the second decimal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 14 16
+
+   * - figure
+     - share of the window
+     - bound
+     - measured
+   * - ``miss_rate``
+     - cycles in which a miss is taken
+     - 0.60 or more
+     - 0.671
+   * - ``snoop_rate``
+     - cycles in which a snoop is taken
+     - 0.99 or more
+     - 1.000
+   * - ``line_rate``
+     - cycles in which an R beat is taken
+     - 0.75 or more
+     - 0.802
+   * - ``toggle``
+     - data bits that differ between successive beats taken, over 512 bits
+       per pair
+     - 0.40 to 0.60
+     - 0.500
+   * - ``walkers_busy``
+     - walker-cycles with a walk allocated, over ``WALKERS`` per cycle
+     - 0.90 or more
+     - 0.942
+   * - ``access_data0`` to ``access_data3``
+     - accesses of each 256x128 data macro
+     - 0.025 or more
+     - 0.032 each
+   * - ``access_tag``
+     - accesses of the 64x256 tag macro
+     - 0.75 or more
+     - 0.822
+   * - ``access_miss0``, ``access_miss1``
+     - accesses of miss buffer bank 0 and bank 1 (256x64)
+     - 0.50 and 0.20 or more
+     - 0.658 and 0.320
+   * - ``access_filter0``, ``access_filter1``
+     - accesses of the filter SRAM of way 0 and way 1 (256x34)
+     - 0.99 or more
+     - 1.000 each
+
+The design cannot take a miss, return a line and access every macro in every
+cycle at once, and the bounds are what the virus reaches:
+
+- A miss that needs a walker waits at the head of the intake while every walker
+  is busy, and holds the misses behind it, merges included. The merges raise the
+  rate from 0.22 without merges to about 0.67.
+- Each consumed line takes one lookup, and the tag macro serves one lookup per
+  cycle. Lines come from the fabric only, since nothing is cached, and a walk
+  waits for each beat before its next lookup, so the walkers reach about 0.8
+  lookups and 0.8 beats per cycle.
+- The data macros are read by hits and written by fills that find room in the
+  install buffer. The virus has no hits, and the install buffer frees an entry
+  only when an install is dropped, 31 cycles after it reaches the head, so the
+  data macros see about one write in 32 cycles. Hits would access them, but
+  each hit takes the lookup and the L4 slot of a line, which then does not come
+  from the fabric. The virus keeps the beats, because the R skid buffer, the
+  fill path and the entry select carry the most switching.
+- The tag macro is read by every lookup in L1 and by each install's row read in
+  a cycle without one, and is written only by installs, which the virus drops.
+- A merge writes bank 0 unless the drain reads bank 0 in that cycle or bank 0
+  is full, and the drain reads the bank that holds the entry, so bank 1 sees
+  about half the accesses of bank 0.
+- Both filter macros are read by every snoop in S1 and written only by
+  installs.
+
+The SRAM power of the drop analysis is the specification's figure at an access
+every cycle (see IR budget), so these rates do not lower it. Both checks are seen
+to fail on a weakened stimulus: ``+virus_snoop_pct=50``, run by hand on the
+bench, gives ``snoop_rate`` 0.497 and BENCH FAIL, and the bad case
+``tests/cases/virus_macros_no_merges`` (``+virus_merge_pct=0``), run by ``make
+check-cases-sim``, fails on ``access_miss0`` (0.003).
+
+Aborts
+------
+
+A restart shows at the ports as a line read again, so the ``abort`` run counts
+the reads of each line of a walk to check the abort rule (Abort). Each case
+parks as many walks on held reads as the lowest walker index that has not yet
+held a case's walk, which places the case's walk at or near that index, and the
+cases go on until every walker index has held one (32 cases at commit
+``d4dadba``, 48 at most). The walk waits at level L (the case number modulo
+4) for a line that the fabric holds. For every line that an earlier walk of
+these cases consumed, on any walker, a snoop then reaches the line with the same
+PA[21:6] and every bit above them inverted. The walk must not be aborted, so
+each of its four lines is read exactly once. From level 1 on, the walk then runs again with
+its upper lines cached and its level-L line held, and one snoop to a line that
+shares only PA[21:6] with its level L-1 line must abort it once, so the held
+line is read exactly twice. The ``snoop`` run checks the full match on the
+current line on every walker index, where the held line is read twice around a
+store to it.
+
+Mutants
+-------
+
+The mutant check of the whole sign-off run trial8 left four survivors. Three
+are now caught and one changes no output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - mutant
+     - verdict
+     - case
+   * - ``u_apb_reset.test_mode`` stuck at 0 in the reset bypass
+     - caught
+     - ``reset`` run: with ``test_mode`` high, a core reset that starts 12 ns
+       after an APB reset ends must keep an offered AR
+   * - ``u_cache.u_filter_clear_fill.high_select[3]`` stuck at 0
+     - caught
+     - ``snoop`` run: the filter sweep below
+   * - ``g_walker[3].leader_ready[0]`` stuck at 0
+     - equivalent
+     - proof below
+   * - ``g_walker[23].consume_here`` inverted as the condition of the
+       consumed-level update
+     - caught
+     - ``abort`` run: the abort rule cases above
+
+The filter sweep reaches every filter entry. In each half of the cache sets, a
+level-2 line points to eight leaf tables whose PA[13:12] are 0, 1, 2, 3, 0, 1,
+2 and 3, so that every set has eight leaf lines, two in each of its four filter
+sets, and the upper lines lie in the other half. The leaf lines are filled in the
+groups of tables (0, 4, 1, 5), (2, 6, 3, 7) and (0, 4, 1, 5) again, one line per
+set at a time and each group walked until it reads nothing, so that each group
+replaces the four lines of every set, and both ways of all 256 filter sets are
+cleared on refill. The replaced lines are then snooped. A filter entry left
+valid would hit and clear the cache way that now holds a new line, so every
+line of the new group must still be found in the cache.
+
+The flip-flop ``leader_ready[0]`` of a walker is read only through
+``ready_now[0]``, which decides the state only through ``start_free`` at level
+0, because ``next_free`` reads it only at level 3, where no advance occurs. In
+the allocation cycle ``ready_now`` takes ``initial_ready`` in place of the
+flip-flop, so the flip-flop decides only in state FOLLOW at level 0 while the
+walker is linked. A walker enters that state only at its allocation and only when
+``ready_now[0]`` is 0 there, which loads the flip-flop with 0. The flip-flop
+becomes 1 only in a cycle with ``ready_event[0]``, in which ``ready_now[0]`` is
+already 1 through the event, so the walker leaves FOLLOW in that cycle, or
+restarts, which clears its link. It does not return to FOLLOW at level 0 before
+its next allocation, which loads the flip-flop again. A stored 1 is therefore
+never read where it could change the state, and the flip-flop stuck at 0 changes
+no output.
+
+Own checks
+----------
 
 The project's own checks cover the rest: a scan shift simulation through every
 chain (``make scan-shift``), a short four-state simulation in which no control
-output is unknown after reset (``make four-state``), and a script that holds the
+output is unknown after reset (``make four-state``), the virus figures of the
+walkers and macros (``make virus-macros``), and a script that holds the
 placed design to the floorplan and scan targets above.
