@@ -13,6 +13,9 @@ set clock_gate_span 40
 # timing repair
 set hold_margin 8
 set setup_margin 10
+# slew kept 10% inside the limits after the tree: sign-off read the test enable of the clock gate copies
+# at 326.5 ps against 320 where the flow's own estimate passed it
+set slew_margin 10
 # on extracted wires the estimate's allowance is no longer needed; what is left covers flat timing at the chip
 set eco_hold_margin 5
 

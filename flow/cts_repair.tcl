@@ -15,7 +15,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # setup at the slow corner, then hold at the fast one
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
