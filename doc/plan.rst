@@ -812,7 +812,10 @@ Mutants
 -------
 
 The mutant check of the whole sign-off run trial8 left four survivors. Three
-are now caught and one changes no output.
+are now caught and one changes no output. With the bench of commit ``d4dadba``
+the mutant check catches 29 of the 30 mutants drawn over all modules, one more
+being proved equivalent by the command (a clock gate's test enable), and 20 of
+the 20 in control logic. Its one survivor is the leader record bit below.
 
 .. list-table::
    :header-rows: 1
