@@ -837,7 +837,11 @@ the APB reset ends and completes normally.
 With both resets low, as at power-up, each flip-flop with a reset takes its
 reset value. ``m_axi_arvalid`` is low from the third rising edge of ``clk``
 at which both resets are low, so an AR offered before such a reset may be
-withdrawn without being taken. A core reset with ``presetn`` high keeps an
-offered AR until it is taken. The generation flip-flops hold whatever value
+withdrawn without being taken. With ``test_mode`` high each domain is in
+reset exactly while its pin is low. With ``test_mode`` low the APB domain
+leaves reset at the second or third ``pclk`` edge after ``presetn`` rises, and
+the core domain sees that two or three ``clk`` cycles later. A core reset that
+starts within three ``pclk`` cycles of ``presetn`` rising may therefore
+withdraw an offered AR, and one that starts later keeps it until it is taken. The generation flip-flops hold whatever value
 they power up with, which is any value in silicon and unknown in a four-state
 simulation.
