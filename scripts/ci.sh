@@ -11,6 +11,9 @@ step function signoff run signoff/ptw.toml --only lock,design,bench,coverage,mut
 # four-state simulation of the RTL
 step four-state make four-state
 
+# virus activity at the walkers and the macros
+step virus-macros make virus-macros
+
 # flow through global placement, with its setup, floorplan, equivalence and early checks
 step setup-check make setup-check
 step check-floorplan make check-floorplan

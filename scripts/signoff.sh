@@ -16,6 +16,7 @@ step ir-maps make ir-maps
 
 # own checks on the final layout and the RTL
 step four-state make four-state
+step virus-macros make virus-macros
 step scan-shift make scan-shift SCAN_NETLIST=build/final/ptw.v
 step clock-skew make clock-skew
 step vt-mix make vt-mix
