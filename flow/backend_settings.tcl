@@ -9,6 +9,16 @@ set clock_skew_limit 80
 set clock_gate_cell ICGx4_ASAP7_75t_L
 set clock_gate_sinks 24
 set clock_gate_span 40
+# test enable of the gates: one buffer for each group of at most this many gate pins within a square of this side (um)
+set test_enable_buffer BUFx6f_ASAP7_75t_L
+set test_enable_loads 16
+set test_enable_span 40
+# clock balance on the routed tree: registers clocked (late) more than this (ps) before the latest register get a
+# delay buffer; the early arrival that sets the skew runs 10 to 15% below the late one, hence the narrow window
+set clock_balance_window 23
+# a delayed group must stay this much (ps) ahead of the latest, since its new wires are not yet extracted
+set clock_balance_guard 6
+set clock_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 
 # timing repair
 set hold_margin 8

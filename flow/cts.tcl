@@ -85,6 +85,36 @@ foreach gate [$block getInsts] {
     incr gates
 }
 puts "cts: $gates clock gates with $copies copies"
+
+# test enable buffers
+# the copies multiply the test enable's loads, and the router's timer reads the slew of a weak buffer under
+# a long net at half of what sign-off reads, so each group of nearby gate test pins gets a buffer of its own
+set enable_master [$db findMaster $test_enable_buffer]
+set enable_span [expr {round($test_enable_span * $dbu)}]
+set enable_nets [dict create]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm SE] getNet]
+    dict lappend enable_nets [$net getName] [$inst findITerm SE]
+}
+set enable_buffers 0
+dict for {name pins} $enable_nets {
+    set source [$block findNet $name]
+    foreach group [split_sinks $pins $enable_span $test_enable_loads] {
+        set buffer_name test_enable_buffer_$enable_buffers
+        set buffer [odb::dbInst_create $block $enable_master $buffer_name]
+        set net [odb::dbNet_create $block ${buffer_name}_net]
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $net
+        foreach pin $group {
+            $pin disconnect
+            $pin connect $net
+        }
+        place_at_centre $buffer $group
+        incr enable_buffers
+    }
+}
+puts "cts: $enable_buffers test enable buffers"
 detailed_placement
 
 # register tree
