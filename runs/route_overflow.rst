@@ -53,3 +53,41 @@ short of real tracks, or a third edge, still stops the stage. This departs from
 the rule of starting detailed routing only at zero overflow, and stays open in
 the README. Aligning the data SRAMs' edges to the gcell grid, or turning the
 west data SRAM so that its pins face the lookup stage, are the candidate fixes.
+
+The edges came back with the copied clock gates of the skew work: an attempt
+with the SRAM clock buffers chosen by the timer (e7 in the clock skew record)
+stopped at five edges after repair, each over its adjusted capacity by one
+track with free tracks beside it:
+
+.. code-block:: text
+
+   comment: capacity:3 usage:4 congestion:1
+   bbox = (181.2600, 92.9100) - (181.8300, 93.4800) on Layer -
+   comment: capacity:10 usage:11 congestion:1
+   bbox = (235.9800, 94.0500) - (236.5500, 94.6200) on Layer -
+
+Both lie at the pin edge of a data SRAM (x = 181.44 and 236.74 um), in gcell
+rows that an M6 strap pair crosses (pairs at y = 1.593 + 5.4 k um, here
+93.39 um). Over a macro and in the gcell that its edge cuts, M6 is the only
+horizontal layer left, and a strap row keeps three to eight of its tracks, so
+the 5% reserve took a whole track out of each. The reserve on M4 to M7 is now
+0 (M2 and M3 keep 5%), and global route again stops on any edge over capacity.
+The same placement then routed with no edge over capacity, before and after
+repair, and detailed routing closed with no violation (r2 in the clock skew
+record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer reserve (M2, M3 / M4 to M7)
+     - edges over, first route / after repair
+     - detailed route violations
+   * - 0.1 / 0.05 (e7)
+     - 0 / 5
+     - not reached
+   * - 0 / 0 (r1)
+     - 0 / 0
+     - 0
+   * - 0.05 / 0 (r2, kept)
+     - 0 / 0
+     - 0

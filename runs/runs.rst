@@ -109,3 +109,156 @@ area from the flow's report. A record of each run follows the table.
      - 0
      - 0
      - 20,788 final
+   * - `e1 <clock_skew.rst>`_
+     - tree step variant on ``fff73fa``
+     - GDS
+     - +122.3
+     - 0
+     - +9.7
+     - 1 (accepted)
+     - 0
+     - 20,706 final
+   * - `e2 <clock_skew.rst>`_
+     - tree step variant on ``fff73fa``
+     - GDS
+     - +147.3
+     - 0
+     - +9.0
+     - 1 (accepted)
+     - 0
+     - 20,790 final
+   * - `e4 <clock_skew.rst>`_
+     - tree step variant on ``fff73fa``
+     - GDS
+     - +147.3
+     - 0
+     - +9.0
+     - 1 (accepted)
+     - 0
+     - 20,790 final
+   * - `e5 <clock_skew.rst>`_
+     - tree step variant on ``fff73fa``
+     - GDS
+     - +103.0
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 20,610 final
+   * - `e6 <clock_skew.rst>`_
+     - tree step variant on ``fff73fa``
+     - GDS
+     - +144.1
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 20,569 final
+   * - `e7 <route_overflow.rst>`_
+     - ``c74e583`` flow, 5 threads
+     - global route
+     -
+     -
+     -
+     - 5 (stopped)
+     -
+     -
+   * - `r1 <route_overflow.rst>`_
+     - ``c74e583`` flow, no reserve
+     - GDS
+     - +73.7
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 20,638 final
+   * - `r2 <clock_skew.rst>`_
+     - ``a2bfc7a`` flow, 5 threads
+     - GDS
+     - +108.0
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 20,612 final
+   * - `trial9 <clock_skew.rst>`_
+     - ``a2bfc7a``
+     - GDS and a whole sign-off run (electrical failed)
+     - +108.0
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 20,612 final
+   * - `trial10 <clock_skew.rst>`_
+     - ``1aca68a``
+     - GDS, sign-off electrical and slack
+     - +113.5
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 20,611 final
+   * - `trial12 <clock_skew.rst>`_
+     - test enable buffers on ``1aca68a``
+     - GDS
+     - +136.3
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 20,419 final
+   * - `trial13 <clock_skew.rst>`_
+     - balance variant on ``1aca68a``
+     - GDS
+     - +136.3
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 20,423 final
+   * - `trial15 <clock_skew.rst>`_
+     - balance variant on ``1aca68a``
+     - GDS, sign-off electrical and slack
+     - +131.3
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 20,430 final
+   * - `trial16 <clock_skew.rst>`_
+     - balance variant on ``1aca68a``
+     - GDS
+     - +126.8
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 20,452 final
+   * - `trial17 <clock_skew.rst>`_
+     - balance variant on ``1aca68a``
+     - GDS
+     - +132.0
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 20,436 final
+   * - `trial18 <clock_skew.rst>`_
+     - ``44cf63b``
+     - GDS
+     - +126.5
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 20,458 final
+   * - `closing <signoff_closing.rst>`_
+     - ``e0605e2``
+     - GDS, views, a whole sign-off run and every own check
+     - +126.5 (sign-off +144)
+     - 0
+     - +9.8 (sign-off +9.4)
+     - 0
+     - 0
+     - 20,458 final
