@@ -10,8 +10,11 @@ L2 TLBs. APB, clocks, resets and scan leave the north edge. The block uses M1 to
 M7 for signals and M8 and M9 for its power mesh, and takes its supply from
 bumps over it. Port behaviour is given in Loure-PTW interface.
 
-The block is not signed off yet. The figures below come from the routed layout
-of run trial8, and the open items are listed in Known limits.
+The block is signed off. One ``make signoff`` on a clean clone of commit
+``e0605e2``, the closing run, gave SIGNOFF PASS with 27 checks passed, and the
+project's scripted checks all passed on the same layout. The figures below come
+from the routed layout of the closing run, and the limits that remain are
+listed in Known limits.
 
 Clocks
 ======
@@ -34,18 +37,21 @@ Clocks
      - asynchronous to ``clk``, times the APB ports and scan chain 15
 
 The block builds its own ``clk`` tree from the north pin, with a skew target of
-80 ps inside the block. The Liberty views count port timing from the clock
-pins, so the insertion delay of the block's tree is part of each arc, and they
-carry the tree itself as minimum and maximum clock tree path arcs on ``clk``.
+80 ps inside the block. Over every register and SRAM clock pin, the project's
+own check reads 70.8, 51.1 and 41.5 ps of skew at SS, TT and FF with the 5%
+derates in the closing run, and 45.3 ps at SS without derates, at an insertion
+delay of 277 ps. The Liberty views count port timing from the clock pins, so
+the insertion delay of the block's tree is part of each arc, and they carry the
+tree itself as minimum and maximum clock tree path arcs on ``clk``.
 The two clocks may be stopped independently, but a reset needs its clock
 running (see Resets).
 
 The table gives the ``clk`` arrival at the block's register clock pins (rising
 edge) and the worst hold slack between the block's own registers, at each
-corner, from run trial8 (``make model-compare``, run record "Timing models
-against the routed block (trial8)"). Arrivals count from the pin driven by
-BUFx2_ASAP7_75t_L, as the constraints assume. The reference arrival is that of
-the register from which the port budgets count, early to late.
+corner, from the closing run (``make model-compare`` on its routed layout).
+Arrivals count from the pin driven by BUFx2_ASAP7_75t_L, as the constraints
+assume. The reference arrival is that of the register from which the port
+budgets count, early to late.
 
 .. list-table::
    :header-rows: 1
@@ -58,32 +64,33 @@ the register from which the port budgets count, early to late.
      - reference arrival (ps)
      - worst hold inside (ps)
    * - SS
-     - 225.3 to 316.1
-     - 237.1 to 301.0
-     - 238.0 to 302.0
-     - 238.8 to 284.5
-     - +22.6
+     - 220.4 to 284.6
+     - 232.0 to 271.0
+     - 233.3 to 272.4
+     - 230.0 to 268.2
+     - +27.0
    * - TT
-     - 166.0 to 237.2
-     - 174.7 to 225.9
-     - 175.5 to 226.8
-     - 176.1 to 208.3
-     - +15.4
+     - 164.7 to 211.9
+     - 173.4 to 201.8
+     - 175.0 to 203.5
+     - 170.8 to 200.3
+     - +16.5
    * - FF
-     - 130.2 to 191.9
-     - 137.1 to 182.8
-     - 138.0 to 183.8
-     - 141.8 to 163.9
-     - +9.2
+     - 131.9 to 170.8
+     - 138.8 to 162.6
+     - 140.4 to 164.3
+     - 139.2 to 160.8
+     - +9.8
 
 The chip's tree should clock the registers that face the south ports at the
 block's ``clk`` pin arrival plus the reference arrival, so that each port keeps
-the budget given in Port budgets. The models' clock tree path arcs give the same
-arrivals as the flat block within 1 ps. The worst hold inside the block lies on a
-scan input between two walker flip-flops. It is the margin that the block keeps
-for a slower clock edge at its pin and for flat timing at the chip, and it must
-stay positive there. These figures will change with the closing layout's tree
-and are written again by ``make model-compare``.
+the budget given in Port budgets. The models' clock tree path arcs carry no
+derate and arrive 1.3 to 1.7 ps later than the flat block without derates. The
+worst hold inside the block lies on a scan input, between two walker
+flip-flops at SS and TT and between two flip-flops of the ARID generation at
+FF. It is the margin that the block keeps for a slower clock edge at its pin
+and for flat timing at the chip, and it must stay positive there.
+``make model-compare`` writes these figures again for any routed layout.
 
 Resets
 ======
@@ -270,7 +277,7 @@ test enable of the clock gates. ``test_mode`` is held at 1 through scan test and
 hands both resets straight to the tester, bypassing the synchronizers, whose
 flip-flops are not on a chain. ASAP7's scan flip-flop has only an inverted
 output, so a chain may invert its data. Chain lengths come from the layout. In
-the final netlist of run trial8 they are:
+the final netlist of the closing run they are:
 
 .. list-table::
    :header-rows: 1
@@ -339,9 +346,10 @@ chip's and comes on top. The SRAM power used for the analysis is the
 specification's (20.0 mW in all at 850 MHz with an access on every cycle), not
 the macro models' own, and is listed in Loure-PTW specification, section Power.
 
-The whole sign-off run on trial8 read the figures below at the typical corner
-over the virus run's activity. They rest on typical-only SRAM views and the
-specification's SRAM power, so they are estimates.
+The sign-off command read the figures below in the closing run, at the
+typical corner over the virus run's activity, with VDD at 0.70 V. They rest on
+typical-only SRAM views and the specification's SRAM power, so they are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -350,16 +358,18 @@ specification's SRAM power, so they are estimates.
    * - figure
      - value
    * - power
-     - 44.6 mW, of which 20.0 mW SRAM and 4.0 mW clock
+     - 46.2 mW, of which 20.0 mW SRAM and 5.7 mW clock
    * - static drop, VDD
-     - 1.72% (12.1 mV), against 2.4%
+     - 1.66% (11.65 mV), against 2.4%
    * - static drop, VSS
-     - 1.12% (7.8 mV), against 2.4%
+     - 1.45% (10.17 mV), against 2.4%
 
-The drop map of each rail, drawn to the limit, comes from that run's voltage
-table (``make ir-maps`` after a whole sign-off run) and is kept with the run
-records as ``ir_VDD.png`` and ``ir_VSS.png``. The highest drop lies in the
-south-east, over the R data path.
+The drop map of each rail, drawn to the limit, comes from the closing run's
+voltage table (``make ir-maps`` after a whole sign-off run) and is kept with
+the run records as ``ir_VDD.png`` and ``ir_VSS.png``. The highest drop of both
+rails lies within 25 um of the south edge in the east half, over the R data
+path, at x = 250 to 275 um for VDD and x = 200 to 225 um for VSS. The worst
+regions are listed in the run record "Power virus drop".
 
 Hand-off views
 ==============
@@ -399,9 +409,10 @@ names, edges and order.
        block's 5% derates, and clock-to-output arcs carry none, so the chip's
        derate applies to them.
      - the ``shift`` mode, clock uncertainty, port delays and loads, power,
-       the clock reconvergence credit that flat timing gives outputs (4 to
-       21 ps, see Timing models), the reset pins' one-period bound, and arcs
-       on the eighteen pins that are constant or reach no register
+       the clock reconvergence credit that flat timing gives outputs (5 to
+       14 ps in the closing run, see Timing models), the reset pins'
+       one-period bound, and arcs on the eighteen pins that are constant or
+       reach no register
    * - netlist
      - ``ptw.v``
      - the final database, after fill, with the fill cells removed: scan
@@ -433,27 +444,41 @@ Timing models
 ``make model-compare`` times each corner's Liberty model in a wrapper with the
 block's ports and interface constraints against the routed block read flat,
 and prints the worst setup and hold slack of every interface at SS, TT and FF.
-On trial8, inputs agree within 1.1 ps at every corner. Outputs read 4.0 to
-20.9 ps less slack through the models. All but 2 ps of that is the clock
-reconvergence credit that the flat block takes and a model cannot, so the
-models err on the safe side there. Reset release, timed as the synchronizers' recovery checks,
-agrees within 0.9 ps. The figures and their causes are in the run record
-"Timing models against the routed block (trial8)".
+In the closing run, inputs agree within 1.8 ps at every corner. Outputs read
+3.8 to 15.9 ps less slack through the models. The flat block takes a clock
+reconvergence credit of 5.2 to 13.7 ps on these paths, which a model cannot
+take, so the models err on the safe side there. Without that credit, every
+output agrees within 2.3 ps. Reset release, timed as the synchronizers'
+recovery checks, agrees within 1.5 ps. The one-period bound on the resets reads
+245 to 404 ps more slack through the models, because through a model it drops
+the wrapper's clock latency, so it is checked on the block alone (see
+Resets).
+
+The comparison was first made on the layout of run trial8, where the causes of
+these differences were traced. The run record "Timing models against the routed block
+(trial8)" gives them with every interface's figures. The closing layout's
+comparison (``make model-compare`` in the closing run) gave differences of the
+same kind, with inputs at -1.8 to +1.5 ps, outputs at -15.9 to -3.8 ps and
+reset release at +1.1 to +1.5 ps (model less block).
 
 Known limits
 ============
 
-- The block is not signed off. The core clock skew reads 94.4 ps with the 5%
-  derates at SS (66.7 ps without), against 80 ps, in the project's own check.
-  The closing layout will change the tree and the Clocks figures above.
+- The workload run reaches 952 misses, 953 lines and 952 replies per 1,000
+  cycles, just above the 950 target.
+- The clock balance of the repair round sets its window from a measured ratio
+  of early to late arrivals at SS, so the project's skew check keeps about
+  9 ps of margin (70.8 ps against 80 ps in the closing run).
 - SRAM timing and power rest on typical-only views, so the SS and FF models,
   the power and the drop are estimates at every path through a macro.
 - A follower that counts a level its leader had already passed may read that
   line a second time while its install is pending (design review A21). The
   fabric then sees an occasional duplicate read, never wrong data.
-- The workload run reaches 952 misses, 953 lines and 952 replies per 1,000
-  cycles, just above the 950 target.
-- The router may accept up to two global-route edges that exceed only their
-  adjusted capacity at a data SRAM's edge. Trial8 had none.
-- Three mutants survive within the bars, and the protocol models run with
-  input budgets and do not check livelock (Protocol models).
+- A snoop can abort a walk that never used the snooped line: a walk allocated
+  while the snoop is in S1 or S2, because of the walker's previous walk, and a
+  walk that only shares PA[21:6] with a line it consumed. The walk restarts and
+  its lines are read again, and no reply is wrong (Loure-PTW specification,
+  section Abort).
+- One mutant survives, and it is proved equivalent (Loure-PTW specification,
+  section Verification, Mutants). The protocol models run with input budgets
+  and do not check livelock (Protocol models).
