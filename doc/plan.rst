@@ -447,7 +447,14 @@ taken over all sinks, whether or not a path joins them, so it bounds what a
 chip-level tree sees at any pin of the block. The SRAM clock pins join the register tree rather than a separate macro
 tree. Flip-flops and clock buffers are LVT, and SLVT is used only where a path
 needs it. Clock gates are the kit's ICG cell behind ``ptw_clock_gate``, with
-``scan_en`` as test enable. The ``pclk`` domain is the APB slave and its side
+``scan_en`` as test enable. The layout copies each gate to every group of up to 24 of its
+registers within 40 um and uses the LVT x4 gate cell, so that a gate drives
+its group as a leaf buffer would, and each group of up to 16 gate test pins
+gets a buffer of its own. Each SRAM clock pin hangs from a buffer whose level
+and size the timer picks so that it arrives mid-way among the registers. The
+repair round on extracted routes adds a delay buffer ahead of the registers
+that the routed tree clocks more than 23 ps (late arrival) before the latest
+one. The ``pclk`` domain is the APB slave and its side
 of the handshake, near the north pins.
 
 The crossings are the register handshake (request and acknowledge through
