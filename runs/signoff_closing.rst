@@ -127,3 +127,21 @@ instead of 30%), and the VSS drop with it. The drop maps and the worst regions
 are in the power virus drop record. The figures are in ``signoff.csv`` beside
 this record. SRAM timing and power rest on typical-only views, so the slack
 through the SRAMs, the power and the drop are estimates.
+
+Release bars
+------------
+
+The sign-off command then ran once more with ``--release`` on the same build
+(``signoff run signoff/ptw.toml --release``), where nothing may be open. Its
+record check compared the figures with the ``signoff.csv`` that the closing
+run had written:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 3370 s
+   PASS  clocks       16 of 16 items passed, 3372 s
+   PASS  constrained  19 of 19 items passed, 3372 s
+   PASS  sdc          23 of 23 items passed, 3373 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS ptw: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
