@@ -26,7 +26,8 @@ fails on any error, counterexample, deadlock or a run longer than 300 s. The
 pipeline model runs twice, once with followers and once with bus errors and
 not-present entries instead, because the two together run past that limit.
 ``make -C model plan-variants`` builds a copy of a model with one or more fixes
-switched off and passes only if that copy fails with the expected property.
+switched off, or with a check switched on, and passes only if that copy fails
+with the expected property.
 Neither target runs in CI.
 
 Fields of idle records (a walker without a walk, an empty install buffer, an
@@ -74,9 +75,14 @@ Properties
      - with misses and snoops stopped, some step stays possible until the
        block is quiescent (no walk, discard, install, beat, lookup, queued
        completion or snoop); a state that only repeats itself is reported by
-       the verifier's stuttering check, so a follower that is never released
-       or a beat that never takes the data SRAMs is found
+       the verifier's stuttering check, so a follower that is never released,
+       a parked walk that is never woken or a beat that never takes the data
+       SRAMs is found
      - both
+   * - install wait
+     - no lookup that misses in L2 decides a read of a line that is in the
+       install buffer and not cancelled
+     - pipeline model
    * - messages
      - an R beat of the current generation for a walker that is not reading, a
        beat for another line, a release of an unreserved way and a second
@@ -354,7 +360,8 @@ that the leader had passed at allocation count as consumed, so a follower that
 shares a level whose install is still pending looks that line up at once and
 may fetch it again (a second fetch, not a data error, since the duplicate
 install is dropped). The model's walks have one level above the leaf, so this
-case does not arise in them.
+case does not arise in them. In release 1.1 such a lookup parks (section
+Install wait below).
 
 Bench cases
 -----------
@@ -411,8 +418,9 @@ PA[13:6], so they fall in one cache set and one filter set.
 Results
 -------
 
-Runs of ``make model`` and ``make -C model plan-variants`` on the project's
-machine, four threads each, rumur 2025.02.02 and gcc 12.4:
+Runs of ``make model`` and ``make -C model plan-variants`` on the models of
+release 1.0, on the project's machine with four threads each, rumur 2025.02.02
+and gcc 12.4:
 
 .. list-table::
    :header-rows: 1
@@ -438,4 +446,100 @@ machine, four threads each, rumur 2025.02.02 and gcc 12.4:
    * - ten variants of ``plan-variants``
      - 277 to 19,651
      - 111 in all
+     - each fails with its expected property
+
+Install wait
+------------
+
+Release 1.1 (ECO 1) adds one rule to the lookup, which the pipeline model has
+as ``FIX_INSTALL_WAIT`` (Loure-PTW ECO 1 plan, section Rule). A lookup that
+misses in L2 while its line is held by an install buffer entry that is not
+cancelled parks its walk. The parked walk stays in LOOKUP, so the snoop
+still compares its current line exactly, but it requests no lookup. The pop
+of the entry (written, or dropped as a duplicate or after a cancel) is
+registered and wakes the parked walks in the next cycle, and each of them
+looks its line up again from L0. An abort clears the parked state and restarts the walk. With the
+switch off, the model behaves as release 1.0: the lookup misses, the line is
+read a second time, and the second install is dropped as a duplicate.
+
+A parked walk that is never woken leaves, once misses and stores stop, a
+state that only repeats itself, and the verifier reports a deadlock. A copy
+of the model in which the pop wakes only the walks parked at the start of its
+own cycle deadlocked within 2,194 states, because a walk that parks in the
+cycle of the pop is then never woken. The wake must stay registered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - switch
+     - counterexample
+     - outcome
+   * - ``FIX_INSTALL_WAIT`` off
+     - Walker 0 reads A and then B. Walker 1 follows it at level 0, is
+       released by the end of the install of A, hits A, and looks up B while
+       walker 0's install of B is still in the install buffer. The lookup
+       misses and walker 1 reads B again. The shortest trace (231 states)
+       has a walk allocated without a match while walker 0 reads A, which
+       looks A up while walker 0's install of A waits in the buffer.
+     - fails with ``no read of a line being installed``; removed by the rule
+   * - ``CHECK_AR_AGAINST_INSTALL`` on, rule on
+     - Walker 0 is aborted by a store to A while its read of A is outstanding,
+       and walker 1 reads A. Walker 0 restarts, misses A in the cycle that
+       walker 1's beat is captured, and waits to issue its AR until its
+       discarded beat has returned. Walker 1's beat fills A first, and walker
+       0's AR for A is issued while A waits in the install buffer.
+     - fails with ``AR of a line being installed``; not removed by ECO 1
+
+The rule acts where the read is decided, in L2, and not at the AR. A read
+decided before the fill of its line can still be issued after it when its AR
+waits, in the model for the walker's discarded beat, and in the RTL also for
+the AR arbiter or ``m_axi_arready``. Such a read has the outcome of release
+1.0: a second read of the line and a dropped duplicate install, with no wrong
+reply. ``CHECK_AR_AGAINST_INSTALL`` is off in ``make model`` and on in one
+variant, which must fail.
+
+The install buffer has one entry in the model, so the following is left out:
+
+- the four entries and their slot numbers (a parked walk keeps no slot, and
+  every pop wakes every parked walk, which is the same with one entry);
+- two entries that hold one line, where the walk parks on the one nearest the
+  head and parks again on the other if that install is dropped;
+- a slot that pops and is loaded again in one cycle;
+- the install timeout, so the timeout drop is not seen as a wake.
+
+Not checked: that parked walks leave the install enough tag SRAM cycles,
+which is a livelock property. The follower allocated while its leader is past
+the shared level does not arise (the walks have one level above the leaf).
+The window is reached instead by a follower whose leaf line is the leader's
+leaf line, and by a walk allocated without a match while another walk reads
+the same line.
+
+Runs with the rule on, with four threads each, rumur 2025.02.02 and gcc 12.4
+(``make model`` and ``make -C model plan-variants``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - run
+     - states
+     - time (s)
+     - result
+   * - message model, all fixes (not changed by the rule)
+     - 11,801,952
+     - 147
+     - no error
+   * - pipeline model, followers, three misses and one store
+     - 1,834,057
+     - 174
+     - no error
+   * - pipeline model, bus errors and not-present entries, two misses and one
+       store
+     - 421,735
+     - 48
+     - no error
+   * - twelve variants of ``plan-variants``
+     - 231 to 90,272
+     - 138 in all, translation and compilation included
      - each fails with its expected property

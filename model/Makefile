@@ -13,8 +13,9 @@ RUNS := \
   pipeline_follow:ptw_pipeline:MISS_BUDGET=3 \
   pipeline_faults:ptw_pipeline:FOLLOWERS=false+BUS_ERRORS=true+NOT_PRESENT_FAULTS=true
 
-# each variant switches fixes off and must give one of the listed failures
-# (/ separates them), since the verifier's threads may reach either first
+# each variant switches fixes off, or a check on, and must give one of the
+# listed failures (/ separates them), since the verifier's threads may reach
+# either first
 VARIANTS := \
   ptw_messages:FIX_FILTER_CLEAR=false:filter_names_only_cached_lines \
   ptw_messages:FIX_FILTER_CLEAR=false+CHECK_EXACT_FILTER=false:stale_copy_live_at_the_ack \
@@ -25,7 +26,9 @@ VARIANTS := \
   ptw_pipeline:FIX_ROOM_HELD=false:completion_refused_at_L4 \
   ptw_pipeline:FIX_INSTALL_SNOOP_WINDOW=false:stale_copy_live_at_the_ack \
   ptw_pipeline:FIX_FILTER_WRITE_WINDOW=false:stale_copy_live_at_the_ack/every_cached_line_is_in_the_filter \
-  ptw_pipeline:FIX_ORPHAN_INSTALL=false:follower_released_by_an_install_of_an_earlier_walk
+  ptw_pipeline:FIX_ORPHAN_INSTALL=false:follower_released_by_an_install_of_an_earlier_walk \
+  ptw_pipeline:FIX_INSTALL_WAIT=false:no_read_of_a_line_being_installed \
+  ptw_pipeline:CHECK_AR_AGAINST_INSTALL=true:AR_of_a_line_being_installed
 
 .PHONY: model plan-variants clean
 
@@ -70,7 +73,7 @@ plan-variants:
 	  rest=$${variant#*:}; \
 	  settings=$${rest%%:*}; \
 	  expected=$$(echo "$${rest#*:}" | tr '_/' ' |'); \
-	  name=$$model-$$(echo $$settings | sed 's/=false//g' | tr '+A-Z' '-a-z'); \
+	  name=$$model-$$(echo $$settings | sed 's/=[a-z]*//g' | tr '+A-Z' '-a-z'); \
 	  copy=$(BUILD)/variants/$$name; \
 	  $(call configure,$$model,$$settings,$$copy); \
 	  timeout $(TIME_LIMIT) $$copy > $$copy.log 2>&1; \

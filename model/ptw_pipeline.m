@@ -26,6 +26,12 @@ const
   FIX_FILTER_WRITE_WINDOW: true;
   -- an install left over from an aborted or reallocated walk releases no follower
   FIX_ORPHAN_INSTALL: true;
+  -- a lookup that misses a line waiting in the install buffer parks its walk
+  -- until that install ends
+  FIX_INSTALL_WAIT: true;
+  -- also check the AR against the install buffer (a read decided before the
+  -- line's fill can still go out while the line waits there)
+  CHECK_AR_AGAINST_INSTALL: false;
 
 type
   walker_t: 0..WALKER_COUNT-1;
@@ -48,6 +54,7 @@ type
     discard: boolean;
     discard_has_way: boolean;
     discard_way: way_t;
+    parked: boolean;
   end;
 
   stage_r: record
@@ -126,6 +133,7 @@ var
   filter: array[filter_way_t] of filter_r;
   filter_recent: filter_way_t;
   install: install_r;
+  pop_done: boolean;
   snoop: array[1..4] of snoop_r;
   draining: boolean;
   misses_left: 0..MISS_BUDGET;
@@ -212,7 +220,7 @@ end;
 function quiescent(): boolean;
 begin
   return (forall w: walker_t do walker[w].phase = IDLE & !walker[w].discard endforall)
-       & !install.valid & !beat.valid
+       & !install.valid & !pop_done & !beat.valid
        & (forall s: 1..4 do !snoop[s].valid & !lookup[s].valid endforall);
 end;
 
@@ -228,12 +236,13 @@ ruleset miss: 0..2; store: 0..2; returning: 0..WALKER_COUNT; bus_error: boolean;
     & (returning = WALKER_COUNT | fabric[returning].pending)
     & (!absent | NOT_PRESENT_FAULTS & lookup[4].valid & !lookup[4].bus_error
        & walker[lookup[4].walker].consumed = 0)
-    & (grant = WALKER_COUNT | walker[grant].phase = LOOKUP)
+    & (grant = WALKER_COUNT | walker[grant].phase = LOOKUP & !walker[grant].parked)
     & (store = 2 | !draining & stores_left > 0 & !snoop[1].valid & snoop_count() < SNOOPS_IN_FLIGHT)
     & (miss = 0 | !draining & misses_left > 0 & (walker[0].phase = IDLE | walker[WALKER_COUNT-1].phase = IDLE))
     & (miss != 2 | FOLLOWERS & exists w: walker_t do active(w) & walker[w].consumed = 0 endexists)
     & (send = exists w: walker_t do walker[w].phase = REPLY endexists | RSP_STALLS & !send)
-    & (grant != WALKER_COUNT | !exists w: walker_t do walker[w].phase = LOOKUP endexists)
+    & (grant != WALKER_COUNT
+       | !exists w: walker_t do walker[w].phase = LOOKUP & !walker[w].parked endexists)
   ==>
   var next_walker: array[walker_t] of walker_r;
   var next_lookup: array[1..4] of stage_r;
@@ -242,6 +251,7 @@ ruleset miss: 0..2; store: 0..2; returning: 0..WALKER_COUNT; bus_error: boolean;
   var next_cache: array[way_t] of cache_r;
   var next_filter: array[filter_way_t] of filter_r;
   var next_install: install_r;
+  var next_pop_done: boolean;
   var next_snoop: array[1..4] of snoop_r;
   var aborted: array[walker_t] of boolean;
   var released: array[walker_t] of boolean;
@@ -265,6 +275,7 @@ ruleset miss: 0..2; store: 0..2; returning: 0..WALKER_COUNT; bus_error: boolean;
   var blocked: boolean;
   var issued: boolean;
   var allocated: boolean;
+  var read_decided: boolean;
   var hits: 0..WAY_COUNT;
   var b: walker_t;
   var w: walker_t;
@@ -402,6 +413,7 @@ ruleset miss: 0..2; store: 0..2; returning: 0..WALKER_COUNT; bus_error: boolean;
     endif;
 
     -- L2: hits read the data SRAMs first; a miss reserves a victim way
+    read_decided := false;
     if lookup[2].valid then
       w := lookup[2].walker;
       if l2_hit then
@@ -429,16 +441,23 @@ ruleset miss: 0..2; store: 0..2; returning: 0..WALKER_COUNT; bus_error: boolean;
           endif;
         endif;
       elsif !aborted[w] then
-        found := false;
-        for u: way_t do
-          if !found & !cache[u].reserved then
-            found := true;
-            next_cache[u].reserved := true;
-            next_walker[w].has_way := true;
-            next_walker[w].way := u;
-          endif;
-        endfor;
-        next_walker[w].phase := FETCH;
+        if FIX_INSTALL_WAIT & install.valid & !install.cancelled
+           & install.line = current_line(w) then
+          next_walker[w].phase := LOOKUP;
+          next_walker[w].parked := true;
+        else
+          found := false;
+          for u: way_t do
+            if !found & !cache[u].reserved then
+              found := true;
+              next_cache[u].reserved := true;
+              next_walker[w].has_way := true;
+              next_walker[w].way := u;
+            endif;
+          endfor;
+          next_walker[w].phase := FETCH;
+          read_decided := true;
+        endif;
       endif;
     endif;
 
@@ -587,6 +606,22 @@ ruleset miss: 0..2; store: 0..2; returning: 0..WALKER_COUNT; bus_error: boolean;
       endif;
     endif;
 
+    -- the pop of an install (written or dropped) is registered, and wakes the
+    -- parked walks in the next cycle
+    next_pop_done := FIX_INSTALL_WAIT & install.valid & !next_install.valid;
+    if pop_done then
+      for u: walker_t do
+        if walker[u].parked then next_walker[u].parked := false; endif;
+      endfor;
+    endif;
+
+    -- the line of a read decided in L2 is not in the install buffer
+    if read_decided then
+      l := current_line(lookup[2].walker);
+      assert !(install.valid & !install.cancelled & install.line = l)
+        "no read of a line being installed";
+    endif;
+
     -- L1: tag SRAM read
     if lookup[1].valid & !aborted[lookup[1].walker] then
       if stall then
@@ -683,6 +718,10 @@ ruleset miss: 0..2; store: 0..2; returning: 0..WALKER_COUNT; bus_error: boolean;
     for u: walker_t do
       if !issued & walker[u].phase = FETCH & !walker[u].discard & !aborted[u] then
         assert !fabric[u].pending "ARID reused while outstanding";
+        if CHECK_AR_AGAINST_INSTALL then
+          assert !(install.valid & !install.cancelled & install.line = current_line(u))
+            "AR of a line being installed";
+        endif;
         issued := true;
         next_fabric[u].pending := true;
         next_fabric[u].line := current_line(u);
@@ -719,6 +758,7 @@ ruleset miss: 0..2; store: 0..2; returning: 0..WALKER_COUNT; bus_error: boolean;
           next_cache[walker[u].way].reserved := false;
         endif;
         next_walker[u].phase := LOOKUP;
+        next_walker[u].parked := false;
         next_walker[u].consumed := 0;
         next_walker[u].has_way := false;
         undefine next_walker[u].way;
@@ -812,6 +852,7 @@ ruleset miss: 0..2; store: 0..2; returning: 0..WALKER_COUNT; bus_error: boolean;
     filter := next_filter;
     filter_recent := next_recent;
     install := next_install;
+    pop_done := next_pop_done;
     snoop := next_snoop;
     if miss != 0 then misses_left := misses_left - 1; endif;
     if store != 2 then stores_left := stores_left - 1; endif;
@@ -827,6 +868,7 @@ begin
     walker[w].has_way := false;
     walker[w].discard := false;
     walker[w].discard_has_way := false;
+    walker[w].parked := false;
     undefine fabric[w];
     fabric[w].pending := false;
   endfor;
@@ -852,6 +894,7 @@ begin
   filter_recent := 0;
   undefine install;
   install.valid := false;
+  pop_done := false;
   draining := false;
   misses_left := MISS_BUDGET;
   stores_left := STORE_BUDGET;
