@@ -7,8 +7,10 @@ against the floorplan, timing budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards. Each fault below was shown with
 a failing case and was fixed in the plan, or is noted where no fix is needed.
 R1 to R10 and m1 to m7 come from the first check, C1 to C5 from a second
-check of the fixed plan, and A1 to A21 from the same check of later changes to
-the architecture. The cover names the testbench run (``+test=<name>``), the
+check of the fixed plan, A1 to A21 from the same check of later changes to
+the architecture, and E1 to E10 from the check of the plan of ECO 1 (release
+1.1), in which the reviewer had only the requirements, the specification and
+that plan. The cover names the testbench run (``+test=<name>``), the
 protocol model (``make model``), the project's own check (``make four-state``,
 ``make scan-shift``) or the report that shows the fix, or states that nothing
 covers it yet.
@@ -399,6 +401,95 @@ covers it yet.
        the install buffer. A miss that follows W at L2 counts L1 as consumed,
        looks it up at once, misses, and fetches it again.
      - minor
-     - None. The second install is dropped as a duplicate, and the extra read
-       occurs only while an install waits for free tag cycles.
-     - not yet covered
+     - Release 1.0: none, the second install is dropped as a duplicate.
+       Release 1.1 (ECO 1): a lookup of a line held by the install buffer
+       parks until that install ends (specification, section Install wait).
+     - ``+test=basic`` of the ECO 1 test patch (install window rounds, which
+       fail on release 1.0 with the duplicate read printed), ``make model``
+   * - E1
+     - An abort in the cycle of a park (a snoop whose S3 falls on the L2 miss)
+       or of a wake (a partial match in S3 as the registered pop arrives) is
+       lost if the park or the wake has priority. The walk then stays parked
+       after its restart, or hits a line older than the snoop.
+     - serious
+     - An abort wins over both. ``parked`` is cleared by an abort before it is
+       set by a park, the park event is squashed by an abort in its cycle as
+       the miss event is, and the restart has priority over the wake.
+     - ``+test=abort`` of the ECO 1 test patch (a store and a ROOT write
+       swept over every cycle of the wait, the park and the wake included)
+   * - E2
+     - The plan repeated from L0 a lookup that missed while its line's beat
+       was at the head of the R skid buffer. A leaf beat can wait there as
+       long as ``rsp_ready`` is low, so the repeating walk takes tag cycles
+       that installs need.
+     - minor
+     - The repeat was removed. A same-key walk can look a line up only after
+       the line is consumed, when its beat has entered the install buffer, so
+       only walks under different keys meet a beat at the head, and the
+       interface allows them a second read.
+     - specification, section Install wait
+   * - E3
+     - Where installs time out, as in the virus run with a snoop in S1 every
+       cycle, a parked walk waits up to 128 cycles and then reads the line
+       anyway.
+     - minor
+     - None in the design. The wait bound is stated, and the workload and
+       virus figures are measured on the ECO against their bounds.
+     - ``+test=workload``, ``+test=virus`` on the patched RTL
+   * - E4
+     - With two entries for one line, parking on the lowest slot number can
+       wait on the younger duplicate after the older install completed.
+     - minor
+     - The walk parks on the matching entry nearest the head.
+     - ``+test=basic`` of the ECO 1 test patch (two entries for one line)
+   * - E5
+     - The plan did not define REQUEST and LOOKUP, nor state that the full
+       snoop compare covers REQUEST and that an abort leaves no discard mark
+       for a parked walk with nothing in flight.
+     - minor
+     - Both stated in the ECO 1 plan, section RTL change. The snoop compare
+       already covers REQUEST and LOOKUP, and an abort squashes a lookup only
+       in the stage where it is in that cycle.
+     - ``+test=snoop`` (store to a line hit at each level, swept over the
+       lookup stages)
+   * - E6
+     - The plan's snoop case said both that the woken walk reads the new line
+       and that the snoop aborts the parked walk.
+     - minor
+     - Restated: the snoop aborts a walk parked on the line, and only a
+       restarted walk whose root reload was in flight at S1 is woken by the
+       cancelled entry's drop.
+     - ``+test=snoop`` of the ECO 1 test patch (a store to the awaited line
+       in every cycle of the wait, and after a timeout drop)
+   * - E7
+     - No test or model covered the new stall and wake.
+     - minor
+     - A bench case and a model rule were added with the ECO.
+     - ``make model`` (``FIX_INSTALL_WAIT``), and the ECO 1 test patch in
+       ``+test=basic``, ``abort``, ``snoop`` and ``reset`` (a core reset
+       while a walk waits)
+   * - E8
+     - The plan said each chain grows by one or two, but the three pop
+       registers join one chain, and the QN-only flip-flops change each chain's
+       inversion count.
+     - minor
+     - Chain growth is taken from the stitched ECO netlist, and the scan
+       shift check runs on it.
+     - ``make eco1-scan-shift``
+   * - E9
+     - Repair by upsizing a released cell overlaps its locked neighbours, or
+       moves a cell.
+     - minor
+     - Released cells are not resized or moved; repair uses new buffers and
+       the sizes of new cells.
+     - sign-off ``frozen`` (placement kept, ``cells_moved`` 0)
+   * - E10
+     - A restarted walk's root lookup was thought to reach L2 uncompared by the
+       snoop, since the S1 compare excludes a walk whose root reload is in
+       flight.
+     - no fault
+     - None needed. The root reload reads only the root register and ends in L1,
+       and the walk then requests its L0 lookup with its current line
+       compared in full. The specification's Lookup table now says that the
+       root reload ends its lookup.
+     - ``+test=snoop``, ``+test=abort``

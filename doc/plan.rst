@@ -143,8 +143,9 @@ starts at L0 and looks up each level that it shares with its leader as soon as
 the leader has consumed that level's line, and never before, so it finds the
 shared lines in the cache. The leader has consumed a fetched line when its
 install completes or is dropped, and a line from a hit at once. Levels that the
-leader had passed at allocation count as consumed. An install of a walker that
-was aborted or given a new walk since its fill counts for no follower. The
+leader had passed at allocation count as consumed, and a lookup of such a line
+while its install is pending waits for it (see Install wait). An install of a
+walker that was aborted or given a new walk since its fill counts for no follower. The
 leader releases its followers entirely when it faults, aborts or ends, and the
 link is cleared then, and also when the follower is aborted. Past the followed
 level the follower walks on its own. An event of the leader in the cycle in
@@ -169,7 +170,7 @@ Lookup
      - round-robin choice among walkers requesting a lookup
    * - L1
      - tag SRAM read of row PA[11:6], or for a restarted walk the current root
-       of its context
+       of its context, which ends that lookup
    * - L2
      - four tags (PA[43:12]) compared under the valid flip-flops, data SRAM
        address {set, way} presented on a hit, victim way reserved on a miss
@@ -244,6 +245,26 @@ refilled, the filter valid bit it names is cleared, so the filter holds exactly
 the cached lines. No walk depends on a filter entry, so an install never waits
 for a filter way and an eviction aborts nothing.
 
+Install wait
+------------
+
+A lookup that misses in L2 reads its line only if no install buffer entry that
+is not cancelled holds that line. Otherwise the walk parks. It reserves no way
+and issues no read and no lookup, and it keeps the slot of the matching entry
+nearest the head. One cycle after that entry leaves the buffer, by a write or a
+drop, the walk requests its lookup again from L0, so it hits if the install was
+written and otherwise reads the line as after any miss. An abort of a parked
+walk restarts it as usual, also in the cycle of a park or a wake. A walk waits
+at most four times the 32 cycles that an entry can spend at the head.
+
+Without an abort, a walk can look a line up under the same key only after the
+walk that fetched it has consumed it, in the cycle its beat enters the install
+buffer, so such a line is read once. A walk restarted by an abort, or one that
+needs the line under another key, may still decide to read a line whose beat is
+in flight. This rule is part of release 1.1 (ECO 1). In
+release 1.0 such a lookup misses and reads the line again, and the second
+install is dropped as a duplicate (Design review, A21).
+
 Snoop
 -----
 
@@ -300,7 +321,8 @@ compare can abort a walk that never used the snooped line, which costs a restart
 and never gives a wrong reply, and it never misses a walk that used it.
 
 The aborted walk restarts at L0 with its miss list intact, taking the root of its
-context in L1 of its first lookup. Its follow link is cleared, and its followers
+context in L1 of a first lookup that reads no line, and then looks up its level
+0 line as a new lookup. Its follow link is cleared, and its followers
 are released. A completion of that walker queued or being drained in the
 reply unit is dropped, and no reply of that walker is loaded into the output
 register in or after the abort cycle. A walk aborted before its AR is offered
