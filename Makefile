@@ -115,8 +115,9 @@ signoff-bumps: $(BUILD)/final/bumps.toml
 
 # drop map of each rail from a whole sign-off run, at the typical supply, scaled to the limit
 SIGNOFF_OUT ?= $(BUILD)/signoff/ptw
+IR_MAP_PREFIX ?= runs/ir
 ir-maps:
-	for net in VDD VSS; do python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir/$$net.voltage.csv $$net 0.70 2.4 runs/ir_$$net.png || exit 1; done
+	for net in VDD VSS; do python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir/$$net.voltage.csv $$net 0.70 2.4 $(IR_MAP_PREFIX)_$$net.png || exit 1; done
 
 # the testbench on the RTL, as the sign-off command runs it
 bench:
@@ -134,3 +135,8 @@ clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/place $(BUILD)/repair $(BUILD)/detail $(BUILD)/equivalence
 include scripts/checks.mk
 include flow/backend.mk
+
+# ECO 1 on the released routed database
+include flow/eco1_patch.mk
+include flow/eco1_layout.mk
+include scripts/eco1_checks.mk

@@ -1,4 +1,4 @@
-include = ["signoff/ptw.limits.toml", "signoff/bumps.toml", "signoff/ptw.common.toml"]
+include = ["signoff/ptw.limits.toml", "signoff/bumps.toml", "signoff/ptw.common.toml", "signoff/ptw_eco1.except.toml"]
 name = "ptw-eco1"
 design = "$build/eco1/src/design.json"
 patience = 4

@@ -1,5 +1,5 @@
---- a/tb/ptw_tb.sv	2026-12-21 05:04:56.500056620 +0000
-+++ b/tb/ptw_tb.sv	2026-12-21 05:04:56.503690042 +0000
+--- a/tb/ptw_tb.sv
++++ b/tb/ptw_tb.sv
 @@ -245,6 +245,31 @@
    int parked = 0;
    bit trace = 1'b0;
