@@ -265,9 +265,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
 check {$stitched == [dict size $scan_flops]} "the chains hold all [dict size $scan_flops] scan flops ($stitched)"
 set enabled 0
 set enable [[$block findBTerm scan_en] getNet]
+# the routed layout's test enable buffers reach 17 deep, so the search goes well past that
 dict for {inst seen} $scan_flops {
     set net [[$inst findITerm SE] getNet]
-    for {set depth 0} {$depth < 16 && $net ne "NULL" && $net ne $enable} {incr depth} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL" && $net ne $enable} {incr depth} {
         set driver "NULL"
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
