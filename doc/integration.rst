@@ -16,6 +16,29 @@ project's scripted checks all passed on the same layout. The figures below come
 from the routed layout of the closing run, and the limits that remain are
 listed in Known limits.
 
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with ECO 1 (Loure-PTW ECO 1 plan), made on the
+routed database of release 1.0. Its outline, pins, pin order, macro places,
+power grid, bumps and port budgets are those of release 1.0, and no released
+cell moved. ``make eco1-views`` builds its views into ``build/eco1/views/`` in
+the same way as ``make views``, and the abstract check passes on them. The
+figures in this document are release 1.0's from the closing run, except where
+this section gives release 1.1's from the release run:
+
+- Release 1.1 is not signed off. Its layout differs from the patched RTL at
+  three registers and hangs in netlist simulation (README, Status), so its
+  views must not be integrated before the ECO is run again.
+- Clock skew of the ECO layout with derates: 70.1, 50.8 and 43.0 ps at SS,
+  TT and FF, with 291 ps of insertion delay at SS. The 27 new registers hang
+  on existing clock leaf nets.
+- Scan: 12,899 flip-flops. Chain 3 has 856 (as shifted in), chain 7 has 855
+  (inverted), chain 8 has 874 (as shifted in), and the others are unchanged;
+  the chains load in 874 shift cycles.
+- Worst hold inside the block: +9.7 ps at FF, +16.2 ps at TT and +26.9 ps at
+  SS; ``make eco1-model-compare`` passes at every corner.
+
 Clocks
 ======
 
@@ -471,9 +494,12 @@ Known limits
   9 ps of margin (70.8 ps against 80 ps in the closing run).
 - SRAM timing and power rest on typical-only views, so the SS and FF models,
   the power and the drop are estimates at every path through a macro.
-- A follower that counts a level its leader had already passed may read that
-  line a second time while its install is pending (design review A21). The
-  fabric then sees an occasional duplicate read, never wrong data.
+- In release 1.0, a follower that counts a level its leader had already
+  passed may read that line a second time while its install is pending
+  (Design review, A21). The fabric then sees an occasional duplicate read,
+  never wrong data. Release 1.1 (ECO 1) waits for the install instead
+  (Loure-PTW specification, section Install wait), and a read decided before
+  the line's fill can still reach the fabric after it.
 - A snoop can abort a walk that never used the snooped line: a walk allocated
   while the snoop is in S1 or S2, because of the walker's previous walk, and a
   walk that only shares PA[21:6] with a line it consumed. The walk restarts and

@@ -262,3 +262,21 @@ area from the flow's report. A record of each run follows the table.
      - 0
      - 0
      - 20,458 final
+   * - `eco1-trial <eco1.rst>`_
+     - ``45ff952``
+     - ECO 1 layout stage on the release 1.0 database, three repair rounds
+     - +11.6
+     - 0
+     - +9.8
+     - not read
+     - 0
+     - 965 cells added, 152 removed
+   * - `release-1.1 <eco1.rst>`_
+     - ``b685040``
+     - release 1.0 and ECO 1 to GDS and views, both sign-off runs and every own check
+     - +15.9 func, +7.3 shift (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     -
+     - 0
+     - 965 cells added, 152 removed

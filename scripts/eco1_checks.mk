@@ -1,7 +1,7 @@
 ECO1_SRC := $(BUILD)/eco1/src
 ECO1_CHECKS := $(BUILD)/eco1/checks
 
-.PHONY: eco1-design eco1-function eco1-four-state eco1-virus-macros eco1-a21-frozen
+.PHONY: eco1-design eco1-function eco1-four-state eco1-virus-macros eco1-a21-frozen eco1-image
 
 # design description of the patched copy, for its sign-off configuration
 eco1-design: $(ECO1_SRC)/design.json
@@ -28,3 +28,9 @@ eco1-a21-frozen: $(ECO1_SRC)/patched
 	grep -q '^BENCH FAIL' $(ECO1_CHECKS)/a21_frozen/log
 	grep -q '^ERROR basic cycle [0-9]*: A21 duplicate read' $(ECO1_CHECKS)/a21_frozen/log
 	! grep '^ERROR' $(ECO1_CHECKS)/a21_frozen/log | grep -v -q 'A21 duplicate read\|two entries for line\|further errors not printed'
+
+# picture of the patched layout for the README
+eco1-image: $(ECO1_FINAL)/ptw.odb flow/image.tcl
+	IMAGE_DEF=$(abspath $(ECO1_FINAL)/ptw.def) IMAGE_PNG=$(abspath $(ECO1_FINAL)/ptw.png) QT_QPA_PLATFORM=offscreen \
+		openroad -exit flow/image.tcl > $(ECO1_FINAL)/image.log 2>&1 || { tail -5 $(ECO1_FINAL)/image.log; false; }
+	convert $(ECO1_FINAL)/ptw.png -resize 1022x runs/ptw_eco1_routed.png
