@@ -15,6 +15,10 @@ reference = gatesyn ref --top ptw $(foreach lib,$(4),--lib $(lib)) $(if $(2),-G 
 # $(1) real folder with in/ holding ref.v, ref.v.boxes, net.v and stages/, $(2) libraries
 equivalence = sed -e "s|@LIBERTY@|$(call quoted_list,$(2))|" tools/equivalence.yaml > $(1)/job.yaml && cd $(1) && eqcheck --config job.yaml > log 2>&1
 
+# proof of an ECO patch, called by the patch computation with a real folder holding in/ref.v and in/net.v and the
+# libraries; see eco_proof.py
+eco_prove = python3 tools/eco_proof.py
+
 empty :=
 space := $(empty) $(empty)
 comma := ,
