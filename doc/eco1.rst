@@ -152,7 +152,12 @@ that netlist: registers, ports and SRAM pins are matched by name, and nets of
 the released netlist by their simulated function. Every endpoint whose function
 changed gets the new logic, built from cells of the new netlist down to nets
 that the released netlist already has, and gates left without a load are
-removed. New cells are placed in free sites near their pins, with every
+removed. Simulation alone does not make a match: each round of the computation
+proves the patched netlist against the anchored netlist of the patched RTL,
+register by register, with the equivalence checker. A difference that the proof
+reports is turned into a whole failing case by an SMT solver (Z3) over the two
+netlists' functions at that point, patterns around the case join the next
+round, and only a proved patch is written for the layout stage. New cells are placed in free sites near their pins, with every
 released cell locked, so that no released cell moves. Fill cells are taken
 out only where new cells go. Only the nets whose pins changed are rerouted;
 timing is then repaired on the extracted routes with new buffers and new cells'

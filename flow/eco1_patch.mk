@@ -46,10 +46,14 @@ $(ECO1)/anchored_new/ptw.v: $(ECO1)/src/patched $(ECO_ANCHORS) $(SDC) tools/synt
 
 # netlist edits of the functional patch on the released layout
 eco1-patch: $(ECO1)/patch/edits.tcl
-$(ECO1)/patch/edits.tcl: scripts/eco_patch.py $(ECO1)/anchored_old/ptw.v $(ECO1)/anchored_new/ptw.v $(BUILD)/final/ptw.v $(ECO_ANCHORS)
+# each round matches, simulates and then proves the patched netlist against the anchored new one, register by
+# register; a case that the proof finds joins the patterns of the next round, and only a proved patch is written
+$(ECO1)/patch/edits.tcl: scripts/eco_patch.py tools/eco_proof.py $(ECO1)/anchored_old/ptw.v $(ECO1)/anchored_new/ptw.v \
+		$(BUILD)/final/ptw.v $(ECO_ANCHORS)
 	rm -rf $(@D) && mkdir -p $(@D)
 	python3 scripts/eco_patch.py --old $(ECO1)/anchored_old/ptw.v --new $(ECO1)/anchored_new/ptw.v \
 		--layout $(BUILD)/final/ptw.v --anchors $(ECO_ANCHORS) --prefix eco1_ --hold scan_en=0 --skip-port 'scan_out*' \
+		--near --rounds 12 --prove "$(eco_prove)" --proof-dir $(@D)/proof --patched $(@D)/patched.v \
 		--edits $@.part --report $(@D)/report.txt $(CELL_LIBS) $(MACRO_LIBS) > $(@D)/log 2>&1 \
 		|| { tail -30 $(@D)/log; false; }
 	mv $@.part $@

@@ -2,7 +2,10 @@
 import argparse
 import fnmatch
 import gzip
+import os
 import re
+import shlex
+import subprocess
 import sys
 import time
 from collections import Counter, defaultdict
@@ -1246,6 +1249,75 @@ def write_edits(path, edits):
                 handle.write(f'eco_remove {tcl_name(edit[1])}\n')
 
 
+plain_name = re.compile(r'[A-Za-z_][\w$]*$')
+bus_bit = re.compile(r'(.*)\[(\d+)\]$')
+
+
+def verilog_name(name, buses):
+    match = bus_bit.match(name)
+    if match and match.group(1) in buses:
+        base = match.group(1)
+        return f'{base if plain_name.match(base) else chr(92) + base + " "}[{match.group(2)}]'
+    if name == 'const0':
+        return "1'b0"
+    if name == 'const1':
+        return "1'b1"
+    return name if plain_name.match(name) else chr(92) + name + ' '
+
+
+def write_netlist(path, netlist, library, skip):
+    """the patched netlist as flat Verilog, logic cells only (taps and fill have no function), with the skipped
+    ports (the scan outputs) turned into internal wires, for the equivalence proof before the layout stage"""
+    kept = {port: direction for port, direction in netlist.ports.items() if not skip(f'p:{port}')}
+    groups = {}
+    for port, direction in kept.items():
+        match = bus_bit.match(port)
+        base = match.group(1) if match and match.group(1) in netlist.buses else port
+        groups.setdefault(base, direction)
+    nets = set()
+    for master, pins in netlist.instances.values():
+        nets.update(pins.values())
+    for left, right in netlist.assigns:
+        nets.update((left, right))
+    nets -= {'const0', 'const1'}
+    wires = set()
+    for net in nets - set(kept):
+        match = bus_bit.match(net)
+        wires.add(match.group(1) if match and match.group(1) in netlist.buses else net)
+    wires -= set(groups)
+
+    def declare(keyword, base):
+        span = netlist.buses.get(base)
+        name = verilog_name(base, {})
+        return f'  {keyword} [{span[0]}:{span[1]}] {name};' if span else f'  {keyword} {name};'
+
+    lines = [f'// flat netlist written by scripts/eco_patch.py: the released netlist with the patch applied',
+             f'module {netlist.module} (']
+    lines.append(',\n'.join(f'  {verilog_name(base, {})}' for base in groups))
+    lines.append(');')
+    lines.extend(declare(direction, base) for base, direction in groups.items())
+    lines.extend(declare('wire', base) for base in sorted(wires))
+    for left, right in netlist.assigns:
+        lines.append(f'  assign {verilog_name(left, netlist.buses)} = {verilog_name(right, netlist.buses)};')
+    for instance, (master, pins) in netlist.instances.items():
+        cell = library[master]
+        if cell.kind == 'empty':
+            continue
+        connections = []
+        for pin, names in cell.buses.items():
+            if any(name in pins for name in names):
+                bits = ', '.join(verilog_name(pins[name], netlist.buses) if name in pins else "1'bz" for name in names)
+                connections.append(f'.{pin}({{{bits}}})')
+        bused = {name for names in cell.buses.values() for name in names}
+        for pin, net in pins.items():
+            if pin not in bused:
+                connections.append(f'.{pin}({verilog_name(net, netlist.buses)})')
+        lines.append(f'  {master} {verilog_name(instance, {})} ({", ".join(connections)});')
+    lines.append('endmodule')
+    with open(path, 'w') as handle:
+        handle.write('\n'.join(lines) + '\n')
+
+
 def read_anchors(path):
     anchors = []
     with open(path) as handle:
@@ -1446,6 +1518,18 @@ def run(arguments):
         patch.summary['rounds'] = round_number
         patch.summary['check'] = check_seed
         patch.summary['patterns'] = patterns.width * 64
+        if not failures and arguments.prove:
+            # simulation finds no difference: the proof decides, and a case that it finds joins the patterns
+            witness = prove(design, patch, round_number)
+            patch.summary['proof'] = 'equal' if witness is None else 'differ'
+            if witness is None:
+                break
+            points, found = witness
+            failures = [f'proof: {point}' for point in points]
+            log(f'round {round_number}: the proof finds {len(points)} points that differ, such as {points[0]}')
+            if round_number < rounds:
+                patterns.extend(found, slice(None))
+            continue
         if not failures:
             break
         log(f'round {round_number}: {len(failures)} endpoints differ on fresh patterns')
@@ -1455,6 +1539,10 @@ def run(arguments):
                 patterns.extend(witness_patterns(check_patterns, difference, support, check_seed + number), slice(None))
     write_edits(arguments.edits, patch.edits)
     write_report(arguments, patch, failures)
+    if arguments.patched:
+        write_netlist(arguments.patched, patched_netlist(design, patch), design.library, design.skip)
+    if arguments.reference:
+        write_netlist(arguments.reference, design.new.netlist, design.library, design.skip)
     if failures:
         print(f'verification failed at {len(failures)} endpoints:')
         for line in failures[:50]:
@@ -1557,12 +1645,14 @@ def detect(design, patterns):
 
     # a changed anchor that synthesis of the layout merged or simplified by its don't-care cases may still have
     # a near net; that net is joined with the new anchor (near | new where the anchor gained cases, near & new
-    # where it lost some) and is kept only if fewer changed endpoints stay behind it
+    # where it lost some) and is kept only if fewer changed endpoints stay behind it. Off unless --near: the
+    # near net differs from the anchor where the released logic did not look, and the new logic may look there,
+    # so such a join failed the equivalence proof; without it the endpoints behind the anchor are rebuilt
     trials = {}
     sample = np.ascontiguousarray(layout_values[:, :min(patterns.width, 256)])
     for position, (name, match, changed) in enumerate(report):
         old_signature = old_values[design.old_anchors[name]]
-        if match != 'no match' or not changed or not design.informative(old_signature):
+        if not arguments.near or match != 'no match' or not changed or not design.informative(old_signature):
             continue
         form = delta_form(old_signature, new_values[design.new_anchors[name]])
         hit = nearest(layout_values, sample, design.usable, old_signature)
@@ -1779,6 +1869,187 @@ def verify(design, patch, seed):
     return failures, counterexamples
 
 
+def patched_netlist(design, patch):
+    patched = apply_edits(design.layout.netlist, patch.edits)
+    # a new register takes the clock of the neighbour that the layout stage places it beside
+    for edit in patch.edits:
+        if edit[0] == 'register':
+            patched.instances[edit[1]][1]['CLK'] = patched.instances[edit[3]][1]['CLK']
+    return patched
+
+
+class Term:
+    """a Boolean function over named nets, written as an SMT-LIB term by a cell's compiled function"""
+
+    def __init__(self, text):
+        self.text = text
+
+    @staticmethod
+    def of(other):
+        return other.text if isinstance(other, Term) else ('true' if int(other) else 'false')
+
+    def __and__(self, other):
+        return Term(f'(and {self.text} {Term.of(other)})')
+
+    def __or__(self, other):
+        return Term(f'(or {self.text} {Term.of(other)})')
+
+    def __xor__(self, other):
+        return Term(f'(xor {self.text} {Term.of(other)})')
+
+    def __invert__(self):
+        return Term(f'(not {self.text})')
+
+    __rand__, __ror__, __rxor__ = __and__, __or__, __xor__
+
+
+def smt_cone(model, prefix, root, lines, variables):
+    order = []
+    seen = set()
+    stack = [(root, False)]
+    while stack:
+        number, done = stack.pop()
+        if done:
+            order.append(number)
+            continue
+        if number in seen:
+            continue
+        seen.add(number)
+        stack.append((number, True))
+        source = model.driver.get(number)
+        if source and source[0] == 'gate' and number not in model.variable_of:
+            stack.extend((argument, False) for argument in model.gates[source[1]][2])
+    inverts = {number: inverted for number, _, inverted in model.variables}
+    for number in order:
+        name = f'{prefix}{number}'
+        source = model.driver.get(number)
+        if number in model.variable_of:
+            variable = f'|v:{model.variable_of[number]}|'
+            variables.add(variable)
+            term = f'(not {variable})' if inverts[number] else variable
+        elif source[0] in ('constant', 'held'):
+            term = 'true' if source[1] else 'false'
+        elif source[0] == 'gate':
+            instance, master, inputs, _ = model.gates[source[1]]
+            if master == 'assign':
+                term = f'{prefix}{inputs[0]}'
+            else:
+                function = model.library[master].functions[source[3]]
+                term = function([Term(f'{prefix}{argument}') for argument in inputs]).text
+        else:
+            raise EcoError(f'net {model.names[number]} has no function for the solver ({source[0]})')
+        lines.append(f'(define-fun {name} () Bool {term})')
+    return f'{prefix}{root}'
+
+
+def next_state(model, prefix, key, lines, variables):
+    data = smt_cone(model, prefix, model.endpoints[key][0][0], lines, variables)
+    if not key.startswith('r:'):
+        return data
+    enables = []
+    for gate in model.clock_path(model.registers[key])[1]:
+        enables.append(smt_cone(model, prefix, model.index[model.clock_gates[gate]['ENA']], lines, variables))
+    if not enables:
+        return data
+    variable = f'|v:{key}|'
+    variables.add(variable)
+    enabled = enables[0] if len(enables) == 1 else f'(and {" ".join(enables)})'
+    return f'(ite {enabled} {data} {variable})'
+
+
+def solve_point(design, model, point, path, seconds=600):
+    """a whole case where the patched netlist and the new one differ at the point (a register's next state with
+    its clock gates' enables, or an output or macro pin); the values of the variables by key"""
+    new = design.new
+    key = next((candidate for candidate in (f'r:{base_name(point)}', f'p:{point}', f'm:{point}')
+                if candidate in new.endpoints and candidate in model.endpoints), None)
+    if key is None:
+        raise EcoError(f'the point {point} that the proof reports is no endpoint of both netlists')
+    lines = []
+    variables = set()
+    golden = next_state(new, 'g', key, lines, variables)
+    candidate = next_state(model, 'c', key, lines, variables)
+    text = ['(set-logic QF_UF)'] + [f'(declare-const {variable} Bool)' for variable in sorted(variables)] + lines
+    text += [f'(assert (distinct {golden} {candidate}))', '(check-sat)', '(get-model)']
+    with open(path, 'w') as handle:
+        handle.write('\n'.join(text) + '\n')
+    result = subprocess.run(['z3', f'-T:{seconds}', path], capture_output=True, text=True)
+    answer = result.stdout.split('\n', 1)[0].strip()
+    if answer != 'sat':
+        raise EcoError(f'the solver finds no case for {point} ({answer or result.stderr.strip()[:200]})')
+    values = {match.group(1): match.group(2) == 'true' for match in
+              re.finditer(r'\(define-fun \|v:([^|]*)\| \(\) Bool\s+(true|false)\)', result.stdout)}
+    if not values:
+        raise EcoError(f'the solver gives no values for {point}')
+    return values
+
+
+def prove(design, patch, round_number):
+    """runs the proof command on the patched netlist against the new one; None when they are proved equal, else
+    the points that differ and patterns around the case that the proof gives"""
+    arguments = design.arguments
+    folder = os.path.realpath(os.path.join(arguments.proof_dir, f'round_{round_number}'))
+    os.makedirs(os.path.join(folder, 'in'), exist_ok=True)
+    patched = patched_netlist(design, patch)
+    write_netlist(os.path.join(folder, 'in', 'net.v'), patched, design.library, design.skip)
+    write_netlist(os.path.join(folder, 'in', 'ref.v'), design.new.netlist, design.library, design.skip)
+    command = shlex.split(arguments.prove) + [folder] + arguments.libraries
+    code = subprocess.run(command).returncode
+    try:
+        with open(os.path.join(folder, 'result.txt')) as handle:
+            lines = handle.read().splitlines()
+    except OSError:
+        lines = []
+    verdict = lines[0] if lines else 'no result'
+    if code == 0 and verdict == 'equal':
+        log(f'round {round_number}: the proof finds the patched netlist equal to the new one')
+        return None
+    if code != 1 or verdict != 'differ':
+        raise EcoError(f'the proof gave no answer (exit {code}): {" / ".join(lines[:3]) or verdict}')
+
+    # the proof reports its first difference without every value that shows it, so an SMT solver gives a whole
+    # case for that point from both netlists' functions; the rest of the variables are drawn at random
+    points = [line.split(None, 1)[1] for line in lines if line.startswith('point ')]
+    if not points:
+        raise EcoError('the proof reports a difference without its point')
+    model = Model(patched, design.library, design.hold)
+    values_of = solve_point(design, model, points[0], os.path.join(folder, 'case.smt2'))
+    log(f'round {round_number}: the solver gives a case for {points[0]} over {len(values_of)} variables')
+    base = Patterns(design.keys, 1, arguments.seed * 5000 + round_number)
+    columns = []
+    for position in range(64):
+        column = pattern_column(base, position)
+        for key, value in values_of.items():
+            if key in base.row:
+                column[base.row[key]] = value
+        columns.append(column)
+    trial = columns_to_patterns(design.keys, columns)
+    new_values = design.new.simulate(trial)
+    values = model.simulate(trial)
+    masks = care_masks(design.new, new_values)
+    differing = compare_endpoints(design.new, new_values, model, values, patch.gate_map, design.skip, masks)[0]
+    if not differing:
+        raise EcoError(f'the case that the proof gives for {points[:1]} shows no difference in simulation')
+    found = None
+    for number, (key, entries) in enumerate(sorted(differing.items())):
+        difference = np.zeros(trial.width, dtype=np.uint64)
+        for net, instance, pin in entries:
+            difference |= values[net] ^ new_values[design.new.endpoints[key][0][0]]
+        support = design.new.support(design.new.endpoints[key][0][0])
+        more = witness_patterns(trial, difference, support, arguments.seed * 6000 + 100 * round_number + number)
+        if more is None:
+            continue
+        if found is None:
+            found = more
+        else:
+            found.extend(more, slice(None))
+    if found is None:
+        raise EcoError(f'no patterns around the case for {points[0]}')
+    log(f'round {round_number}: the case shows {len(differing)} endpoints that differ in simulation, '
+        f'{found.width * 64} patterns added around it')
+    return points, found
+
+
 def write_report(arguments, patch, failures):
     summary = patch.summary
     layout = patch.layout
@@ -1810,8 +2081,12 @@ def write_report(arguments, patch, failures):
         lines.append(f'  {name}')
     seed, count = summary['check'], summary['check_patterns']
     lines.append(f'patterns: {summary["patterns"]} for the match, round {summary["rounds"]}')
+    proof = summary.get('proof')
+    # the proof runs only once simulation passes
     lines.append(f'verification on {count} fresh patterns (seed {seed}): '
-                 f'{"FAIL at " + str(len(failures)) + " endpoints" if failures else "pass"}')
+                 f'{"FAIL at " + str(len(failures)) + " endpoints" if failures and proof is None else "pass"}')
+    lines.append(f'proof of the patched netlist against the new one: '
+                 f'{"not run" if proof is None else "equal" if proof == "equal" else "FAIL at " + str(len(failures)) + " points"}')
     with open(arguments.report, 'w') as handle:
         handle.write('\n'.join(lines) + '\n')
 
@@ -1832,6 +2107,11 @@ def main():
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--rounds', type=int, default=6)
     parser.add_argument('--miswire', action='store_true')
+    parser.add_argument('--patched', help='write the patched netlist here, for the equivalence proof')
+    parser.add_argument('--reference', help='write the new netlist here without the skipped ports, as its reference')
+    parser.add_argument('--near', action='store_true', help='join changed anchors to near nets (not proved)')
+    parser.add_argument('--prove', help='command that proves the patched netlist; gets a folder and the libraries')
+    parser.add_argument('--proof-dir', default='.', help='where the proof runs go')
     parser.add_argument('libraries', nargs='+')
     arguments = parser.parse_args()
     try:

@@ -4,21 +4,15 @@ reason = "gates and buffers of the old logic of the changed endpoints, left with
 except = [
   "_061786_",
   "_061787_",
-  "_082394_",
-  "_082645_",
   "_082679_",
   "_082680_",
   "_082681_",
-  "_083158_",
   "_085769_",
   "_085770_",
-  "_085838_",
   "_088502_",
-  "_088503_",
   "_088505_",
   "_090514_",
   "_091044_",
-  "_091152_",
   "_091154_",
   "_091155_",
   "_091419_",
@@ -47,6 +41,7 @@ except = [
   "_094064_",
   "_094072_",
   "_094073_",
+  "_094081_",
   "_094082_",
   "_094090_",
   "_094091_",
