@@ -139,9 +139,11 @@ proc take_sites {row left right} {
     dict set ::free_rows $row $kept
 }
 
-# each new cell takes the nearest hole of its width; a bin of 20 rows square takes new cells on 5% of its area,
+# each new cell takes the nearest hole of its width; a bin of 20 rows square takes new cells on 3% of its area,
 # and each point over makes its holes count 3 um further away, which keeps the patch from using up the routing
-# of one spot; a hole keeps a free site on either side, as the placement kept with its padding
+# of one spot; a hole keeps a free site on either side, as the placement kept with its padding. At 5% about 200
+# new cells gathered at x 130 to 160 um, y 90 to 110 um, and the detailed route of the first round went on
+# oscillating between 43 and 123 violations on M6 at x 148 to 152 um after 43 iterations; at 3% it ended clean
 set bin_size 5400
 set crowd [dict create]
 set padding [expr {round($site_width * [$block getDbUnitsPerMicron])}]
@@ -169,7 +171,7 @@ proc make_room {cell} {
                 if {$end - $start < $width} continue
                 set bin [list [expr {($end - $width / 2) / $bin_size}] [expr {$row / $bin_size}]]
                 set used [expr {[dict exists $crowd $bin] ? [dict get $crowd $bin] : 0}]
-                set excess [expr {max(0.0, double($used + $area) / ($bin_size * $bin_size) - 0.05)}]
+                set excess [expr {max(0.0, double($used + $area) / ($bin_size * $bin_size) - 0.03)}]
                 set cost [expr {abs($end - $width / 2 - $x) + $dy + 300000 * $excess}]
                 if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $row [expr {$end - $width}] $end $bin] }
             }
