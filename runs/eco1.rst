@@ -5,8 +5,10 @@ ECO 1 removes the second read of a line that waits in the install buffer
 (Design review, A21) from the routed database of release 1.0. Its plan, with
 the rule, the size estimate and the targets, is the Loure-PTW ECO 1 plan. This
 record covers the bench case on both RTLs, the patch computed from the
-netlists, the layout stage, and the release run of commit ``b685040`` that
-built release 1.0 and the ECO from a clean clone.
+netlists and its proof, the layout stage, and two release runs, each one
+``make signoff`` from a clean clone that built release 1.0 and then the ECO:
+the first, of commit ``b685040``, whose ECO layout was not equivalent to the
+patched RTL, and the second, of commit ``c3a13ce``, with the proved patch.
 
 The A21 case on release 1.0
 ---------------------------
@@ -48,9 +50,62 @@ wide buses drawn from one class so that line and tag compares come out true.
 Changed anchors are re-driven, every endpoint that still differs gets the new
 logic copied down to nets the layout has, gates left without a load are
 removed, and the patched layout is simulated against the new netlist on fresh
-patterns before the edits are written.
+patterns.
 
-From the release run's ``build/eco1/patch/report.txt``:
+A match by simulation is not a proof, and the first release run showed it
+(below). Each round of the computation now ends with a proof: the patched
+netlist is written out and compared with the anchored netlist of the patched
+RTL by the equivalence checker, register by register, with the clock gates
+read as enables and ``scan_en`` held at 0 (job and settings in the tool
+notes). Where the proof finds a difference, it names the first point; the
+values that it gives with it are not a whole case, so the SMT solver Z3 is
+asked for one over both netlists' functions at that point (the register's next
+state through its clock gates' enables). Patterns around that case, with the
+index fields of walkers and slots swept, join the next round, so that the
+nets matched only by simulation fall apart. Only a proved patch is written.
+
+The released netlist has no exact ``retry_here`` net, since synthesis had
+shaped it with don't-care cases. For 22 walkers the nearest net, 3 to 14
+patterns apart, is joined with the new term by one gate and kept on a new net;
+for walkers 0 and 15 the state registers are patched as endpoints. These joins
+are what the proof judges: where the joined net was seen through a don't-care
+case of the released logic, the proof fails and the next round's patterns
+reject it.
+
+Rounds of the patch computation of the second release run
+(``build/eco1/patch/log``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - round
+     - patch
+     - outcome
+   * - 1
+     - 696 cells added, 152 removed
+     - simulation passes on 64,512 fresh patterns; the proof fails at walker
+       15's ``state[1]``; the solver's case (1,067 variables) adds 2,944
+       patterns
+   * - 2
+     - 696 added, 146 removed
+     - simulation fails at one endpoint on fresh patterns, whose failing
+       patterns join
+   * - 3
+     - 698 added, 147 removed
+     - simulation passes; the proof fails at walker 8's ``parked``; the
+       solver's case (929 variables) adds 1,664 patterns
+   * - 4
+     - 699 added, 147 removed
+     - simulation passes, and the proof finds the patched netlist equal to the
+       new one
+
+The first two points are two of the three registers at which the first
+release run's ECO layout failed the sign-off command's equivalence check; the
+third, walker 13's ``fetch_place_q[0]``, was mended by the patterns of those
+cases. The whole computation took 689 s.
+
+From the second release run's ``build/eco1/patch/report.txt``:
 
 .. list-table::
    :header-rows: 1
@@ -60,30 +115,32 @@ From the release run's ``build/eco1/patch/report.txt``:
      - count
    * - anchors re-driven
      - 23 of 26 (``miss_event_valid`` exactly, ``retry_here`` of 22 walkers by
-       a near match; ``lookup_retry_valid`` unchanged)
+       a near match joined with the new term; ``lookup_retry_valid`` unchanged)
    * - endpoints still different after the anchors
-     - 77: 24 walk clock gate enables and 53 register data pins
+     - 78: 24 walk clock gate enables and 54 register data pins
    * - driver nets re-driven, pins rewired
-     - 82, 23
+     - 83, 23
    * - new registers
      - 27 (24 ``parked``, ``pop_done_valid``, ``pop_done_slot[1:0]``)
    * - cells added
-     - 696, of which 27 flip-flops, 217 AO32x1, 88 INVx1 and 66 AO221x1
+     - 699, of which 27 flip-flops, 218 AO32x1, 88 INVx1 and 66 AO221x1
    * - released cells removed
-     - 152 (listed in ``signoff/ptw_eco1.except.toml``)
+     - 147 (listed in ``signoff/ptw_eco1.except.toml``)
    * - nets created
-     - 613
+     - 615
    * - nets copied for lack of a trustworthy signature
-     - 46
-   * - check against the new netlist
-     - every one of 14,685 endpoints equal on 64,512 fresh patterns
+     - 39
+   * - proof against the anchored netlist of the patched RTL
+     - equal, in round 4
 
-The released netlist has no exact ``retry_here`` net, since synthesis had
-shaped it with don't-care cases. For 22 walkers the nearest net, 4 to 11
-patterns apart, is joined with the new term by one gate and kept on a new net;
-for walkers 0 and 15 the state registers are patched as endpoints. The match
-rests on simulation, and the sign-off command's equivalence check proves the
-result.
+The proof fails on a bad input: the first release run's patch, written out
+the same way, is found not equal at walker 15's ``state[1]`` in 6 s (the
+excerpt of its log is in the tool notes).
+
+Simulation alone could not find that case: with the 22 values that the checker
+gave fixed, 32,768 random completions of the other 1,045 variables of that
+register's cone showed no difference, while the solver's case differs in all
+64 completions.
 
 The layout stage
 ----------------
@@ -92,12 +149,13 @@ The layout stage
 new registers to SDFHx1, hangs each on the clock leaf net and scan enable net
 of the register it sits beside and stitches it after that register, places
 each new cell in the nearest fill hole near the pins it connects (released
-cells locked and untouched), reroutes the nets whose pins changed, repairs on
-the extracted routes with new buffers and new cells' sizes only, and fills
-again.
+cells locked and untouched, at most 3% of each bin of 20 rows square taken by
+new cells before a hole counts as further away), reroutes the nets whose pins
+changed, repairs on the extracted routes with new buffers and new cells' sizes
+only, and fills again.
 
-From the release run's ``build/eco1/final`` reports (the flow's own timing,
-extracted routes, before fill):
+From the second release run's ``build/eco1/final`` reports (the flow's own
+timing, extracted routes, before fill):
 
 .. list-table::
    :header-rows: 1
@@ -106,113 +164,122 @@ extracted routes, before fill):
    * - item
      - result
    * - cells added
-     - 965: the patch's 696 and 269 repair buffers; no hold cell was needed
+     - 944: the patch's 699 and 245 repair buffers; no hold cell was needed
    * - released cells removed, moved, resized
-     - 152, 0, 0
+     - 147, 0, 0
    * - fill
-     - 14,382 fill cells taken out, 11,715 put back
+     - 15,415 fill cells taken out, 12,840 put back
    * - nets with their wires destroyed and rerouted
-     - 1,885 (3,759 with changed wires by the stage's count)
+     - 1,817 (3,794 with changed wires by the stage's count)
    * - worst setup at SS by round
-     - -415.0 after the first route, then -61.3, -47.8 and +11.6 ps
+     - -415.4 after the first route, then -114.9, -62.1 and +16.1 ps
    * - worst hold
      - +27.0 ps at SS, +9.8 ps at FF
    * - detailed route violations
      - 0 after each of the four routes
    * - stage time
-     - 844 s on 8 threads
+     - 975 s on 8 threads, with the GDS
    * - scan chains
-     - 3 grows from 853 to 856 (the pop registers), 7 from 853 to 855, 8
-       from 852 to 874 (22 walkers' ``state[2]`` lie there); 12,899 flops
+     - 3 grows from 853 to 856 (the pop registers), 7 from 853 to 855, 8 from 852 to 874 (22 walkers' ``state[2]`` lie there); 12,899 flops
 
-Release run
------------
+First release run
+-----------------
 
-The release run is one ``make signoff`` in a clean clone of the project's
-repository, in the folder beside which the sign-off command finds the lock, with
-an empty build folder. It started at commit ``0698a4e``; while its first
-sign-off run was in progress the clone was moved forward to ``b685040``, whose
-changes (the tool notes, the search depth of the floorplan and scan check, and
-the pending row of the ECO's nets rerouted) touch no file that an earlier step
-had read.
-
-.. code-block:: text
-
-   PASS     layout (419 s)
-   PASS     views (125 s)
-   PASS     signoff (3287 s)
-   ...      (every own check of release 1.0 passed)
-   PASS     eco1-patch (303 s)
-   PASS     eco1-check-except (0 s)
-   PASS     eco1-layout (844 s)
-   PASS     eco1-views (110 s)
-   FAIL     eco1-signoff (2519 s)
-   FAIL     eco1-ir-maps (1 s)
-   PASS     eco1-four-state (1 s)
-   PASS     eco1-virus-macros (3 s)
-   PASS     eco1-a21-frozen (9 s)
-   PASS     eco1-scan-shift (6 s)
-   PASS     eco1-clock-skew (41 s)
-   PASS     eco1-vt-mix (3 s)
-   PASS     eco1-model-compare (18 s)
-   PASS     eco1-check-placed (129 s)
-   PASS     eco1-check-abstract (0 s)
-   PASS     eco1-check-cases (6 s)
-   PASS     eco1-check-cases-sim (13 s)
-   signoff: 30 passed, 2 failed, 0 pending
-
-The drop maps of the ECO could not be drawn, because its sign-off run
-computed no drop.
-
-Release 1.0 rebuilt exactly: its sign-off run gave SIGNOFF PASS with the
-closing run's figures, and every own check passed. ECO 1's patch, except list
-and layout came out as in the trial runs (696 cells from the patch, 152
-removed, 965 added in all, setup +11.6 ps in the flow).
-
-ECO 1's sign-off run did not pass. Its checks of placement, routing, DRC, LVS,
-structure, crossings, macros, electrical limits, slack (42 of 42 items),
-corners and parasitics passed, and so did the frozen check with its
-exceptions. It failed in equivalence, RTL comparison and gate-level simulation,
-and could not compute power and drop, because the virus run hangs on the final
-netlist:
+The first release run, of commit ``b685040`` (started at ``0698a4e`` and moved
+forward during its first sign-off run by changes to files that no earlier step
+had read), rebuilt release 1.0 exactly (SIGNOFF PASS with the closing run's
+figures, every own check passed) and applied the patch of that time: 696 cells
+from the patch, 152 removed, 965 added in all, setup +11.6 ps in the flow. Its
+ECO sign-off run passed placement, routing, DRC, LVS, structure, crossings,
+macros, electrical limits, slack (42 of 42 items), corners, parasitics and the
+frozen check, but failed equivalence, RTL comparison and gate-level
+simulation, and computed no power or drop, because the virus run hung on the
+final netlist:
 
 .. code-block:: text
 
-   PASS  slack        42 of 42 items passed, 570 s
-   PASS  frozen       6 of 6 items passed, 668 s
-           note: placement: frozen.except allows 152 changes
    ERROR power        0 of 1 items passed, 728 s
            error run: the workload test=virus fails on the final netlist: BENCH FAIL, after: ERROR virus cycle 26000: watchdog: misses outstanding and no reply for 20000 cycles
    FAIL  gatesim      16 of 24 items passed, 926 s
            fail final/test=basic: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR basic cycle 69000: watchdog: misses outstanding and no reply for 20000 cycles
    FAIL  equiv        5 of 6 items passed, 1103 s
            fail registers: 3 of 12903 registers' next states differ from the synthesised netlist: u_walkers.g_walker[13].u_walker.fetch_place_q[0], u_walkers.g_walker[15].u_walker.state[1], u_walkers.g_walker[8].u_walker.parked
-   FAIL  rtl          4 of 6 items passed, 1948 s
-           fail registers: 3 of 12903 registers' next states differ from the RTL: (the same three)
-           error macros: 2 of 1061 macro inputs are undecided, with differences elsewhere: u_snoop.g_way[1].u_way.u_macro/ce_in, u_snoop.g_way[0].u_way.u_macro/ce_in
 
-The equivalence check lists three registers whose next state in the ECO layout
-differs from the resynthesized patched RTL: ``parked`` of walker 8,
-``state[1]`` of walker 15 and ``fetch_place_q[0]`` of walker 13. The gate-level
-simulation agrees: on the ECO's final netlist 32 of 48 runs fail (every run but
-the four BIST fault runs, from each start), with walks that never drain and
-lines never read, while the resynthesized netlist passes all 48. The patch
-computation's own check, run again afterwards on the release run's ECO
-netlist, still finds every one of 14,685 endpoints equal to the new netlist on
-16,384 patterns, so the differences lie in cases that its biased patterns do
-not reach. Two of the three walkers had their ``retry_here`` joined from a near
-match, which rests on simulation alone, and the third (walker 15) had its state
-registers patched as endpoints. The patch has to be proved before the layout
-stage, by the equivalence checker on the patched netlist, and the near matches
-replaced by proved ones.
+The patch computation's own check, run again on that ECO netlist, found every
+one of 14,685 endpoints equal to the new netlist on 16,384 patterns: the
+differences lay in cases that its biased patterns did not reach. That led to
+the proof in each round of the patch computation (The patch).
+
+Second release run
+------------------
+
+The second release run is one ``make signoff`` in a clean clone of the
+project's repository beside which the sign-off command finds the lock, with an
+empty build folder. It started at commit ``187c644`` and took 158 minutes on
+15 cores; during its first sign-off run the clone was moved forward to
+``c3a13ce``, whose one change, the pending list without the rows of checks
+that the proved patch passes, touches no file that an earlier step had read.
+
+.. code-block:: text
+
+   PASS     layout (410 s)
+   PASS     views (159 s)
+   PASS     signoff (3364 s)
+   ...      (every own check of release 1.0 passed)
+   PASS     eco1-patch (744 s)
+   PASS     eco1-check-except (0 s)
+   PASS     eco1-layout (975 s)
+   PASS     eco1-views (142 s)
+   PASS     eco1-signoff (3201 s)
+   PASS     eco1-ir-maps (8 s)
+   PASS     eco1-four-state (3 s)
+   PASS     eco1-virus-macros (1 s)
+   PASS     eco1-a21-frozen (7 s)
+   PASS     eco1-scan-shift (5 s)
+   PASS     eco1-clock-skew (43 s)
+   PASS     eco1-vt-mix (4 s)
+   PASS     eco1-model-compare (15 s)
+   PASS     eco1-check-placed (113 s)
+   PASS     eco1-check-abstract (1 s)
+   PASS     eco1-check-cases (7 s)
+   PASS     eco1-check-cases-sim (12 s)
+   signoff: 32 passed, 0 failed, 0 pending
+
+Release 1.0 rebuilt exactly again: SIGNOFF PASS for ``ptw``, setup +144.1 ps
+(func, SS), hold +9.4 ps (FF), drop 1.66% VDD and 1.45% VSS, 46.2 mW. The
+patch, its except list and the ECO layout came out byte for byte as in the
+trial runs of this session (the same edits and the same routed DEF).
+
+The ECO's sign-off run passes every check and stops only at its own target on
+nets rerouted, which is listed as open, so the verdict is OPEN, not PASS (the
+step counts as passed because its one miss is in ``signoff/pending``):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 605 s
+   PASS  slack        42 of 42 items passed, 679 s
+   PASS  frozen       6 of 6 items passed, 804 s
+   PASS  rtl          6 of 6 items passed, 858 s
+   PASS  gatesim      24 of 24 items passed, 861 s
+   PASS  power        4 of 4 items passed, 1279 s
+   PASS  drc          3 of 3 items passed, 1553 s
+   PASS  ir           2 of 2 items passed, 1565 s
+   OPEN  goals        7 of 8 items passed, 0 s
+           fail nets_rerouted: 4088 (at most 3000) [open: ...]
+   SIGNOFF OPEN ptw-eco1 (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Equivalence proves the next state, clock and reset of all 12,903 registers,
+all 216 outputs and all 1,061 macro inputs equal to the resynthesized patched
+RTL, and the RTL check the same against the patched RTL; every bench test
+passes from each of four starts on the final netlist.
 
 Before and after
 ----------------
 
-Release 1.0 is the first half of the release run, release 1.1 its second half.
-Setup and hold are the sign-off command's worst slack; skew is the own check
-with derates; drop and power are at the virus's activity and are estimates
-(typical-only SRAM views and the specification's SRAM power).
+Release 1.0 is the first half of the second release run, release 1.1 its
+second half. Setup and hold are the sign-off command's worst slack; skew is the
+own check with derates; drop and power are at the virus's activity and are
+estimates (typical-only SRAM views and the specification's SRAM power).
 
 .. list-table::
    :header-rows: 1
@@ -223,37 +290,40 @@ with derates; drop and power are at the virus's activity and are estimates
      - release 1.1
    * - setup, func, SS
      - +144.1 ps
-     - +15.9 ps
+     - +18.9 ps
    * - setup, shift, SS
      - +22.9 ps
-     - +7.3 ps
+     - +6.5 ps
    * - hold, func, FF / TT / SS
      - +9.4 / +16.2 / +27.3 ps
-     - +9.7 / +16.2 / +26.9 ps
+     - +9.7 / +16.2 / +27.0 ps
    * - clock skew with derates, SS / TT / FF
      - 70.8 / 51.1 / 41.5 ps
-     - 70.1 / 50.8 / 43.0 ps
+     - 70.1 / 50.7 / 42.6 ps
    * - placed cells, cell area
      - 72,937, 10,977 um2
-     - 73,750, 11,066 um2
+     - 73,734, 11,063 um2
    * - utilization, wire length
      - 59.5%, 764,602 um
-     - 59.7%, 792,181 um
+     - 59.7%, 791,818 um
    * - SLVT share
      - 0.8%
      - 1.1%
    * - drop VDD / VSS at the virus's power
      - 1.66% / 1.45%
-     - not computed (virus run hangs)
+     - 1.66% / 1.45%
    * - power at the virus's activity
      - 46.2 mW
-     - not computed
-   * - gate-level bench runs passing
-     - 48 of 48
-     - 16 of 48
+     - 46.4 mW
+   * - gate-level bench items passing
+     - 24 of 24
+     - 24 of 24
 
 The setup margin of release 1.1 is small: the new logic joins the miss path
-into the walker state registers, and repair could use only new cells.
+into the walker state registers, and repair could use only new cells. The
+worst setup path at SS in func runs from ``u_walkers.root_abort_context[0]``
+to the enable of ``clock_gate_copy_217``, and in shift from ``rst_n`` to
+``snp_ready``.
 
 Frozen check
 ------------
@@ -262,11 +332,11 @@ The sign-off command's frozen check, against the released routed DEF:
 
 .. code-block:: text
 
-   PASS  frozen       6 of 6 items passed, 668 s
-           note: placement: frozen.except allows 152 changes
+   PASS  frozen       6 of 6 items passed, 804 s
+           note: placement: frozen.except allows 147 changes
 
-Its figures: cells_added 965, cells_removed 152, cells_resized 0, cells_moved 0,
-nets_rerouted 4,047. Fill is not compared by the placement item, so the fill
+Its figures: cells_added 944, cells_removed 147, cells_resized 0, cells_moved 0,
+nets_rerouted 4,088. Fill is not compared by the placement item, so the fill
 taken out and put back needs no exception. The clock tree is not frozen: the
 27 new registers hang on the clock leaf nets of their neighbours.
 
@@ -305,20 +375,50 @@ database, while the scripts were written; the figures are the scripts' own.
    * - own floorplan and scan check on the final layouts
      - failed on 32 released flip-flops whose scan enable lies 17 buffers
        from ``scan_en``, past the search depth of 16; the depth is now 64
+   * - proof of the placed netlist's kind (free registers, synthesis stages as
+       hints) on the first release run's patch
+     - 874 released registers left without a partner and 11,143 points
+       reported as different: the hints describe the patched RTL's synthesis,
+       not the released netlist, so this job cannot judge a patch
+   * - proof register by register, clock gates as enables, same patch
+     - not equal at walker 15's ``state[1]`` in 6 s, as the sign-off
+       command's check had found
+   * - patch without near joins, proof not yet in the loop
+     - 1,263 cells added and 521 removed, and the simulation check still failed
+       at two endpoints in round 1: above the plan's 1,100 cells with repair,
+       so the near joins stay, under the proof
+   * - patch with the proof in each round
+     - proved equal in round 4 (699 cells added, 147 removed), 737 s
+   * - layout of the proved patch, new cells up to 5% of a placement bin
+     - the first detailed route oscillated between 43 and 123 violations, all on
+       M6 at x 148 to 152 um, y 91 to 100 um, below about 200 new cells that
+       had gathered at x 130 to 160 um, y 90 to 110 um; stopped after 43
+       iterations. The global route's overflow after the incremental route
+       barely moved with the cap (177 gcell edges at 5%, 153 at 3%, 175 at
+       2%, 164 at 1%), so it could not judge the cap
+   * - same, up to 3% of a bin
+     - every route clean (round 1 at iteration 29), 944 cells added, setup
+       -415.4, -114.9, -62.1, then +16.1 ps at SS, hold +9.8 ps at FF
+   * - sign-off checks of that layout with ``--only`` (equiv, gatesim; rtl;
+       power, ir, goals, frozen)
+     - equivalence and RTL comparison proved, 24 of 24 gate-level runs, power
+       46.4 mW, drop 1.66% VDD and 1.45% VSS, frozen passed; nets rerouted 4,088
 
 Open
 ----
 
-- ``nets_rerouted`` 4,047 against the plan's ceiling of 3,000 (signoff/pending).
-  The router reroutes about 1,350 neighbouring nets while it routes the
-  changed ones, and repair adds about 490. Holding the other nets' wires as
-  fixed shapes during the route is not implemented.
+- ``nets_rerouted`` 4,088 against the plan's ceiling of 3,000 (signoff/pending).
+  The patch changes the pins of 1,570 nets, repair's 245 buffers bring the
+  nets whose wires the stage destroys to 1,817, and the router moves about
+  2,000 neighbouring nets while it routes them. Holding the other nets' wires
+  as fixed shapes during the route is not implemented; keeping the old wires
+  of nets that only gain a load, with a repair that then closes setup, is the
+  next thing to try.
 - Setup closes by a thin margin, and only after the third repair round
   buffers the paths into the new logic.
 - A read decided in L2 before the line's fill can still be issued after it
   when its AR waits (Protocol models, Install wait). The rule covers the
   decision, not the AR.
-- The ECO layout is not equivalent to the patched RTL at three registers, and
-  its gate-level simulation hangs (Release run). The patch computation needs a
-  proof of its matches before the layout stage, and the stage then runs again
-  on release 1.0's database.
+- The proof in the patch computation compares with the anchored netlist of the
+  patched RTL, not with the RTL itself; the sign-off command's equivalence and
+  RTL checks on the final layout do that.

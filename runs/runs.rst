@@ -273,10 +273,28 @@ area from the flow's report. A record of each run follows the table.
      - 965 cells added, 152 removed
    * - `release-1.1 <eco1.rst>`_
      - ``b685040``
-     - release 1.0 and ECO 1 to GDS and views, both sign-off runs and every own check
+     - release 1.0 and ECO 1 to GDS and views, both sign-off runs and every own check; the ECO layout failed equivalence
      - +15.9 func, +7.3 shift (sign-off)
      - 0
      - +9.7 (sign-off)
      -
      - 0
      - 965 cells added, 152 removed
+   * - `eco1-proved <eco1.rst>`_
+     - ``187c644``
+     - ECO 1 layout stage of the proved patch on the release 1.0 database, new cells up to 3% of a bin, three repair rounds
+     - +16.1
+     - 0
+     - +9.8
+     - not read
+     - 0
+     - 944 cells added, 147 removed
+   * - `release-1.1b <eco1.rst>`_
+     - ``c3a13ce``
+     - release 1.0 and ECO 1 to GDS and views, both sign-off runs and every own check; ECO sign-off OPEN on nets rerouted
+     - +18.9 func, +6.5 shift (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     -
+     - 0
+     - 944 cells added, 147 removed
