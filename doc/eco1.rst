@@ -164,6 +164,31 @@ timing is then repaired on the extracted routes with new buffers and new cells'
 sizes only, since a released cell that grew could not stay in place, and fill
 is put back.
 
+Revised after the second release run of release 1.1, whose ECO layout missed
+the ceiling on nets rerouted (4,088): the router had moved the wires of about
+2,200 released nets whose pins did not change, most of them within 2 um of a
+new cell, where a new cell's pins needed the M2 tracks that those wires held.
+The layout stage now
+
+- prefers holes with little released M1 and M2 wiring over them, and keeps
+  three free sites on either side of a new cell;
+- keeps the wires of a net that only gains pins, so that the router joins the
+  new pins to them;
+- lets the nets that a route does not have to route give way last;
+- lets a released logic cell on a path that misses setup take the SLVT cell of
+  the same size, which keeps its pins, place and wires, before new cells are
+  repaired. Registers, clock gates and clock cells keep their cells;
+- drives the new loads of a released net that gains four or more of them
+  through one new buffer, so that the released net gains one pin and little
+  load (114 nets, among them the core reset's, which carry up to 12 new loads);
+- times with the reset bypass on (``test_mode`` at 1, as in shift mode), which
+  keeps every functional path and adds the shift mode's paths from ``rst_n``:
+  timed in the functional setting alone, the new loads on the reset nets had
+  left the shift mode's path from ``rst_n`` to ``snp_ready`` at -106 ps.
+
+The cells added stay well within the target (851 of 1,100 on the trial), and
+the targets below stay as they were set before the first run.
+
 The start is the released routed database (``build/final``). The ECO keeps
 ports, pins, pin order, outline and placement; the clock tree changes only by
 the 27 new sinks on existing leaf nets.

@@ -4,6 +4,11 @@ read_db $::env(STAGE_IN)
 
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+# the stage times with the reset bypass on (test_mode at 1, as in shift mode): test_mode feeds only that bypass,
+# whose OR keeps every functional path of the synchronized reset and adds the shift mode's paths from rst_n,
+# which the functional setting hides; new loads on the reset nets slowed those to -106 ps at SS (rst_n to
+# snp_ready) where the stage timed the functional setting alone
+set_case_analysis 1 [get_ports test_mode]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 foreach {layer resistance} $mesh_layer_rc {
@@ -16,6 +21,8 @@ foreach {layer adjustment} $layer_adjustment {
 }
 set block [ord::get_db_block]
 set db [ord::get_db]
+# the router's call for a round (tool hook): the nets in its second argument give way last
+source $::env(ECO_ROUTE_HOOK)
 
 # released cells and wires
 proc cell_state {inst} {
@@ -141,14 +148,33 @@ proc take_sites {row left right} {
 
 # each new cell takes the nearest hole of its width; a bin of 20 rows square takes new cells on 3% of its area,
 # and each point over makes its holes count 3 um further away, which keeps the patch from using up the routing
-# of one spot; a hole keeps a free site on either side, as the placement kept with its padding. At 5% about 200
+# of one spot; a hole keeps three free sites on either side, and the released wiring over it counts as distance
+# (below). With one free site, 1,283 of the 2,208 released nets whose wires the router moved had the change within
+# 1 um of a new cell, and 345 more within 2 um. At 5% about 200
 # new cells gathered at x 130 to 160 um, y 90 to 110 um, and the detailed route of the first round went on
 # oscillating between 43 and 123 violations on M6 at x 148 to 152 um after 43 iterations; at 3% it ended clean
 set bin_size 5400
 set crowd [dict create]
-set padding [expr {round($site_width * [$block getDbUnitsPerMicron])}]
+set padding [expr {3 * round($site_width * [$block getDbUnitsPerMicron])}]
+# signal wiring of the release over each site (scripts/eco_occupancy.py): each M1 or M2 wire or via to M2 over a
+# site of the hole counts as 0.8 um further away, since the router must move those wires to reach the new cell's
+# pins (0.4 um moved 2,553 nets in the first route, 0.8 um 2,298)
+set occupancy_weight 800
+set occupancy [dict create]
+set stream [open $::env(ECO_OCCUPANCY)]
+lassign [gets $stream] hash occupancy_x0 occupancy_step occupancy_columns
+while {[gets $stream line] >= 0} {
+    dict set occupancy [lindex $line 0] [lrange $line 1 end]
+}
+close $stream
+proc occupancy {row left right} {
+    global occupancy occupancy_x0 occupancy_step
+    if {![dict exists $occupancy $row]} { error "eco1: no occupancy of row $row" }
+    set sums [dict get $occupancy $row]
+    expr {[lindex $sums [expr {($right - $occupancy_x0) / $occupancy_step}]] - [lindex $sums [expr {($left - $occupancy_x0) / $occupancy_step}]]}
+}
 proc make_room {cell} {
-    global bin_size crowd padding
+    global bin_size crowd padding occupancy_weight
     set box [$cell getBBox]
     set width [expr {[[$cell getMaster] getWidth] + 2 * $padding}]
     set area [expr {$width * [$box dy]}]
@@ -172,7 +198,7 @@ proc make_room {cell} {
                 set bin [list [expr {($end - $width / 2) / $bin_size}] [expr {$row / $bin_size}]]
                 set used [expr {[dict exists $crowd $bin] ? [dict get $crowd $bin] : 0}]
                 set excess [expr {max(0.0, double($used + $area) / ($bin_size * $bin_size) - 0.03)}]
-                set cost [expr {abs($end - $width / 2 - $x) + $dy + 300000 * $excess}]
+                set cost [expr {abs($end - $width / 2 - $x) + $dy + 300000 * $excess + $occupancy_weight * [occupancy $row [expr {$end - $width}] $end]}]
                 if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $row [expr {$end - $width}] $end $bin] }
             }
         }
@@ -195,12 +221,16 @@ proc open_room {inst} {
     }
 }
 
-# a released cell that moved or changed size stops the stage at the step that did it
+# a released cell that moved or changed footprint stops the stage at the step that did it; a threshold flavour of
+# the same footprint is allowed (swap_threshold)
+proc footprint {state} {
+    lreplace $state 0 0 [regsub {_ASAP7_75t_(L|SL|R)$} [lindex $state 0] {}]
+}
 proc hold_released {step} {
     set changed {}
     foreach inst [$::block getInsts] {
         set name [$inst getName]
-        if {[dict exists $::released $name] && [dict get $::released $name] ne [cell_state $inst]} {
+        if {[dict exists $::released $name] && [footprint [dict get $::released $name]] ne [footprint [cell_state $inst]]} {
             lappend changed "$name [dict get $::released $name] to [cell_state $inst]"
         }
     }
@@ -245,13 +275,17 @@ set rerouted [dict create]
 proc reroute {round} {
     global block out
     set touched [dict create]
+    set moved [dict create]
     foreach inst [$block getInsts] {
         if {![is_new $inst]} continue
         set name [$inst getName]
-        if {[dict exists $::cells_before $name] && [dict get $::cells_before $name] eq [cell_state $inst]} continue
+        if {![dict exists $::cells_before $name] || [footprint [dict get $::cells_before $name]] eq [footprint [cell_state $inst]]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+                dict set moved [$net getName] 1
+            }
         }
     }
     foreach net [$block getNets] {
@@ -261,21 +295,45 @@ proc reroute {round} {
             dict set touched $name $net
         }
     }
+    # a net that only gained pins keeps its wires, and the router joins the new pins to them; the others lose theirs.
+    # A new cell that only took another threshold flavour keeps its wires too. The incremental session may still
+    # take the wires off some of the kept nets, which the route then wires again
+    set kept 0
     dict for {name net} $touched {
         set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        if {$wire eq "NULL"} continue
+        if {![dict exists $moved $name] && [dict exists $::nets_before $name]} {
+            set before [dict get $::nets_before $name]
+            set after [net_pins $net]
+            if {[llength $before] && [llength [lmap pin $before { if {$pin in $after} continue; set pin }]] == 0} {
+                incr kept
+                dict set ::rerouted $name 1
+                continue
+            }
+        }
+        odb::dbWire_destroy $wire
         dict set ::rerouted $name 1
     }
+    puts "eco1: round $round, $kept nets keep their wires and gain pins"
     puts "eco1: round $round, [dict size $touched] nets to route"
-    global_route -end_incremental
+    # the released routing fills some gcell edges beyond the adjusted capacity, which the incremental route accepts
+    global_route -end_incremental -allow_congestion
+    puts "eco1: round $round, after the global route wires of [changed_wires] nets differ from the release"
     if {![dict size $touched]} { return 0 }
 
     # judged at global route, before the detailed route: the rerouted nets are estimated, the others keep their extraction
     summary $out/global_route_$round.rpt
 
+    # nets that this round does not route give way last
+    set first {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+        lappend first [$net getName]
+    }
+    puts "eco1: round $round, [llength $first] nets give way last"
     # a pin without an access point (DRT-1231) stops the route on a net that was not touched: its wires go too,
     # and the route runs again
-    if {[catch {detailed_route -output_drc $out/drc_$round.rpt -verbose 1} message]} {
+    if {[catch {eco_detailed_route $out/drc_$round.rpt $first} message]} {
         if {![string match *DRT-1231* $message]} { error $message }
         puts "eco1: $message"
         foreach word [regexp -all -inline {[^\s'"]+} $message] {
@@ -285,11 +343,11 @@ proc reroute {round} {
             if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
             dict set ::rerouted [[$iterm getNet] getName] 1
         }
-        detailed_route -output_drc $out/drc_$round.rpt -verbose 1
+        eco_detailed_route $out/drc_$round.rpt $first
     }
     # a route that stops with violations goes on once from its wires
     if {[overflow $out/drc_$round.rpt] > 0} {
-        detailed_route -output_drc $out/drc_$round.rpt -verbose 1
+        eco_detailed_route $out/drc_$round.rpt $first
     }
     if {[overflow $out/drc_$round.rpt] > 0} {
         error "eco1: round $round, [overflow $out/drc_$round.rpt] violations after the detailed route, see $out/drc_$round.rpt"
@@ -388,8 +446,52 @@ proc clean {} {
     with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
     expr {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && [string trim $limits] eq ""}
 }
-# repair with new buffers and new cells' sizes while released cells stay as they are; each kind runs only where it
-# is needed, since a repair takes the wires off every net that it looks at
+# released logic cells on the paths that miss setup take the SLVT cell of the same size where that path gains
+# by over 0.5 ps: pins, place and wires stay as they are. It runs outside an incremental routing session, so that
+# no net is marked for rerouting; clock cells, clock gates and registers keep their cells, and no cell is taken
+# that repair may not use
+set threshold_swaps 0
+proc swap_threshold {} {
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        set gained 0
+        set tried [dict create]
+        foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $::setup_margin] {
+            set end [get_property $path endpoint]
+            foreach point [lrange [get_property $path points] 0 end-1] {
+                set inst [db_cell [get_property $point pin]]
+                if {$inst eq "NULL" || [is_new $inst] || [dict exists $tried [$inst getName]]} continue
+                dict set tried [$inst getName] 1
+                set master [$inst getMaster]
+                if {[$master isSequential] || [string match ICG* [$master getName]]} continue
+                set clock 0
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock 1 }
+                }
+                if {$clock} continue
+                if {![regsub {_ASAP7_75t_L$} [$master getName] {_ASAP7_75t_SL} name]} continue
+                set usable 1
+                foreach pattern $::dont_use {
+                    if {[string match $pattern $name]} { set usable 0 }
+                }
+                set other [$::db findMaster $name]
+                if {!$usable || $other eq "NULL"} continue
+                set before [get_property $end slack_max]
+                $inst swapMaster $other
+                if {[get_property $end slack_max] > $before + 0.5} {
+                    incr gained
+                } else {
+                    $inst swapMaster $master
+                }
+            }
+        }
+        incr ::threshold_swaps $gained
+        puts [format "eco1: threshold pass %d, %d released cells to SLVT, setup %.2f" $pass $gained [worst_slack -max]]
+        if {!$gained} break
+    }
+}
+
+# repair with new buffers and new cells' sizes while released cells stay in place and size; each kind runs only
+# where it is needed, since a repair takes the wires off every net that it looks at
 set hold_delay_cell BUFx2_ASAP7_75t_L
 set hold_cells 0
 proc repair {} {
@@ -425,7 +527,7 @@ proc repair {} {
 # round 1: the edits
 set cells_removed 0
 snapshot
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 source $::env(ECO_EDITS)
 sort_free_rows
 
@@ -449,6 +551,30 @@ foreach {name neighbour} $new_registers {
     dict set last_behind $neighbour $name
     puts "eco1: $name joins the scan chain behind $previous"
 }
+
+# a released net that gains four or more data loads from new cells drives them through one new buffer, so that
+# the released net gains one pin and little load: the patch hangs up to 12 new loads on the core reset's nets,
+# which slowed the shift mode's path from rst_n to snp_ready to -106 ps at SS
+set isolation_cell BUFx2_ASAP7_75t_L
+set isolated 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || ![dict exists $released_wires [$net getName]]} continue
+    set output [driver $net]
+    if {$output eq "" || [is_new [$output getInst]]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        set mterm [$iterm getMTerm]
+        if {![is_new [$iterm getInst]] || [$mterm getIoType] ne "INPUT" || [$mterm getName] in {CLK SE SI}} continue
+        lappend loads "[[$iterm getInst] getName]/[$mterm getName]"
+    }
+    if {[llength $loads] < 4} continue
+    lassign [[$output getInst] getLocation] x y
+    set units [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $isolation_cell -load_pins [get_pins $loads] -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name eco1_iso_ -net_name eco1_iso_net_
+    incr isolated
+}
+puts "eco1: $isolated released nets drive their new loads through a new buffer"
 
 # nets left without pins go; an open input of a new cell stops the stage
 set nets_removed 0
@@ -535,14 +661,18 @@ legalize
 
 reroute 1
 
-# repair on the extracted routes
+# repair on the extracted routes: threshold swaps of released cells first, which move no wire, then new cells
 foreach round {2 3 4} {
     if {[clean]} break
+    swap_threshold
+    if {[clean]} break
     snapshot
-    global_route -start_incremental
+    global_route -start_incremental -allow_congestion
     repair
     if {![reroute $round]} break
 }
+
+if {![clean]} { swap_threshold }
 
 # released cells that would have to change: on each path that still fails setup, the one released cell whose other
 # size or threshold gains the most, tried by swapping its master back and forth; released drivers over a limit
@@ -601,6 +731,7 @@ set added [dict create logic 0 fill 0]
 set removed [dict create logic 0 fill 0]
 set moved 0
 set resized 0
+set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set kind [expr {[[$inst getMaster] getName] in $filler_cells ? "fill" : "logic"}]
@@ -609,7 +740,9 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [dict get $released $name] master x y orient
-    if {$master ne [[$inst getMaster] getName]} { incr resized }
+    if {$master ne [[$inst getMaster] getName]} {
+        if {[footprint [list $master]] eq [footprint [list [[$inst getMaster] getName]]]} { incr swapped } else { incr resized }
+    }
     if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} { incr moved }
 }
 dict for {name state} $released {
@@ -621,7 +754,7 @@ set stream [open $out/eco.rpt w]
 foreach line [list \
     "cells added [dict get $added logic] (registers [expr {[llength $new_registers] / 2}], delay cells for hold $hold_cells), fill added [dict get $added fill]" \
     "cells removed [dict get $removed logic], fill removed [dict get $removed fill]" \
-    "released cells moved $moved, resized $resized" \
+    "released cells moved $moved, resized $resized, threshold swaps $swapped ($threshold_swaps by the stage)" \
     "nets rerouted [dict size $rerouted], nets whose wires changed $changed_wires"] {
     puts "eco1: $line"
     puts $stream $line

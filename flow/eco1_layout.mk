@@ -7,11 +7,16 @@ ECO1_CHECKS := $(ECO1)/checks
 .PHONY: eco1-layout eco1-gds eco1-views eco1-clock-skew eco1-vt-mix eco1-scan-shift eco1-check-placed eco1-model-compare \
 	eco1-check-abstract eco1-check-cases eco1-layout-checks
 
+# the released signal wiring over each site, which the placement of new cells avoids
+$(ECO1)/occupancy.txt: $(FINAL)/ptw.odb scripts/eco_occupancy.py
+	python3 scripts/eco_occupancy.py $(FINAL)/ptw.def $@
+
 # the patch on the released routed database
 eco1-layout: $(ECO1_FINAL)/ptw.odb
-$(ECO1_FINAL)/ptw.odb: $(FINAL)/ptw.odb $(ECO1_EDITS) flow/eco1.tcl $(BACKEND_SETTINGS) $(SDC)
+$(ECO1_FINAL)/ptw.odb: $(FINAL)/ptw.odb $(ECO1_EDITS) $(ECO1)/occupancy.txt flow/eco1.tcl $(eco_route_hook) $(BACKEND_SETTINGS) $(SDC)
 	rm -rf $(@D) && mkdir -p $(@D)
-	ECO_EDITS=$(abspath $(ECO1_EDITS)) $(call layout,eco1,$<,$(@D),) || { tail -5 $(@D)/log; rm -f $@; false; }
+	ECO_EDITS=$(abspath $(ECO1_EDITS)) ECO_OCCUPANCY=$(abspath $(ECO1)/occupancy.txt) ECO_ROUTE_HOOK=$(abspath $(eco_route_hook)) $(call layout,eco1,$<,$(@D),) \
+		|| { tail -5 $(@D)/log; rm -f $@; false; }
 	cat $(ECO1_FINAL)/eco.rpt $(ECO1_FINAL)/corners.rpt
 
 eco1-gds: $(ECO1_FINAL)/ptw.gds
