@@ -25,19 +25,20 @@ power grid, bumps and port budgets are those of release 1.0, and no released
 cell moved. ``make eco1-views`` builds its views into ``build/eco1/views/`` in
 the same way as ``make views``, and the abstract check passes on them. The
 figures in this document are release 1.0's from the closing run, except where
-this section gives release 1.1's from the second release run of the run
+this section gives release 1.1's from the third release run of the run
 record "ECO 1: install wait":
 
-- Release 1.1's layout is proved equal to the patched RTL and passes every
-  sign-off check; it misses only the ECO's own target on nets rerouted
-  (README, Status), which does not touch the views.
-- Clock skew of the ECO layout with derates: 70.1, 50.7 and 42.6 ps at SS,
-  TT and FF, with 291 ps of insertion delay at SS. The 27 new registers hang
+- Release 1.1's layout is proved equal to the patched RTL and gave SIGNOFF
+  PASS with every own check (README, Status). 182 released cells on data
+  paths carry the SLVT cell of the same footprint; pins and places are those
+  of release 1.0.
+- Clock skew of the ECO layout with derates: 75.9, 55.6 and 47.9 ps at SS,
+  TT and FF, with 298 ps of insertion delay at SS. The 27 new registers hang
   on existing clock leaf nets.
 - Scan: 12,899 flip-flops. Chain 3 has 856 (as shifted in), chain 7 has 855
   (inverted), chain 8 has 874 (as shifted in), and the others are unchanged;
   the chains load in 874 shift cycles.
-- Worst hold inside the block: +9.7 ps at FF, +16.2 ps at TT and +27.0 ps at
+- Worst hold inside the block: +9.2 ps at FF, +14.4 ps at TT and +19.8 ps at
   SS; ``make eco1-model-compare`` passes at every corner.
 
 Clocks

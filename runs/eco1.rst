@@ -5,10 +5,13 @@ ECO 1 removes the second read of a line that waits in the install buffer
 (Design review, A21) from the routed database of release 1.0. Its plan, with
 the rule, the size estimate and the targets, is the Loure-PTW ECO 1 plan. This
 record covers the bench case on both RTLs, the patch computed from the
-netlists and its proof, the layout stage, and two release runs, each one
+netlists and its proof, the layout stage, and three release runs, each one
 ``make signoff`` from a clean clone that built release 1.0 and then the ECO:
 the first, of commit ``b685040``, whose ECO layout was not equivalent to the
-patched RTL, and the second, of commit ``c3a13ce``, with the proved patch.
+patched RTL; the second, of commit ``c3a13ce``, with the proved patch, which
+missed the plan's ceiling on nets rerouted; and the third, of commit
+``97b3d8b``, with the revised layout stage, which gave SIGNOFF PASS on both
+configurations with every own check passing.
 
 The A21 case on release 1.0
 ---------------------------
@@ -147,40 +150,70 @@ The layout stage
 
 ``flow/eco1.tcl`` reads the released database, sources the edits, swaps the 27
 new registers to SDFHx1, hangs each on the clock leaf net and scan enable net
-of the register it sits beside and stitches it after that register, places
-each new cell in the nearest fill hole near the pins it connects (released
-cells locked and untouched, at most 3% of each bin of 20 rows square taken by
-new cells before a hole counts as further away), reroutes the nets whose pins
-changed, repairs on the extracted routes with new buffers and new cells' sizes
-only, and fills again.
+of the register it sits beside and stitches it after that register. A released
+net that gains four or more data loads from new cells drives them through one
+new buffer. Each new cell goes to a fill hole near the pins it connects, with
+three free sites on either side, where the released M1 and M2 wiring over the
+hole counts as distance (0.8 um for each wire or via and site, from
+``scripts/eco_occupancy.py``) and at most 3% of each bin of 20 rows square is
+taken by new cells before a hole counts as further away; released cells are
+locked and untouched. The stage reroutes the nets whose pins changed, keeping
+the wires of those that only gained pins, with every other net giving way last
+in the router. It times with the reset bypass on (``test_mode`` at 1), which
+adds the shift mode's paths from ``rst_n`` to the functional ones. On the
+extracted routes, released logic cells on failing paths first take the SLVT
+cell of the same footprint where that gains, and new cells are then repaired
+with new buffers and sizes. It fills again at the end.
 
-From the second release run's ``build/eco1/final`` reports (the flow's own
-timing, extracted routes, before fill):
+From the ``build/eco1/final`` reports of the second and third release runs
+(the flow's own timing, extracted routes, before fill):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 33 33
 
    * - item
-     - result
+     - second release run (``c3a13ce``)
+     - third release run (``97b3d8b``)
    * - cells added
-     - 944: the patch's 699 and 245 repair buffers; no hold cell was needed
+     - 944: the patch's 699 and 245 repair buffers
+     - 851: the patch's 699, 114 buffers for new loads of released nets and
+       38 repair buffers
+   * - hold cells
+     - none
+     - none
    * - released cells removed, moved, resized
      - 147, 0, 0
+     - 147, 0, 0; 182 took the SLVT cell of the same footprint
    * - fill
      - 15,415 fill cells taken out, 12,840 put back
-   * - nets with their wires destroyed and rerouted
-     - 1,817 (3,794 with changed wires by the stage's count)
+     - 11,890 taken out, 9,754 put back
+   * - nets whose wires the stage took off
+     - 1,817
+     - 878, and 502 more that only gained pins and kept theirs
+   * - nets with changed wires by the stage's count (length and segments)
+     - 3,794
+     - 2,660 (2,426 after the first route)
    * - worst setup at SS by round
      - -415.4 after the first route, then -114.9, -62.1 and +16.1 ps
+     - -275.8 after the first route, -259.7 after 160 threshold swaps,
+       -4.0 after the second route, +8.6 after 22 more swaps
    * - worst hold
      - +27.0 ps at SS, +9.8 ps at FF
+     - +20.3 ps at SS, +9.1 ps at FF
    * - detailed route violations
      - 0 after each of the four routes
-   * - stage time
-     - 975 s on 8 threads, with the GDS
+     - 0 after each of the two routes
+   * - step time on 8 threads, with the GDS
+     - 975 s
+     - 248 s
    * - scan chains
-     - 3 grows from 853 to 856 (the pop registers), 7 from 853 to 855, 8 from 852 to 874 (22 walkers' ``state[2]`` lie there); 12,899 flops
+     - 3 grows from 853 to 856 (the pop registers), 7 from 853 to 855, 8
+       from 852 to 874 (22 walkers' ``state[2]`` lie there); 12,899 flops
+     - the same
+
+The third release run's layout is byte for byte the one of the trial run of
+the same commit (On the way).
 
 First release run
 -----------------
@@ -273,10 +306,65 @@ all 216 outputs and all 1,061 macro inputs equal to the resynthesized patched
 RTL, and the RTL check the same against the patched RTL; every bench test
 passes from each of four starts on the final netlist.
 
+Third release run
+-----------------
+
+The third release run is one ``make signoff`` in a clean clone of commit
+``97b3d8b`` beside which the sign-off command finds the lock, with an empty
+build folder; nothing was changed in the clone during the run. It took 91
+minutes on 15 cores:
+
+.. code-block:: text
+
+   PASS     layout (238 s)
+   PASS     views (80 s)
+   PASS     signoff (2086 s)
+   ...      (every own check of release 1.0 passed)
+   PASS     eco1-patch (492 s)
+   PASS     eco1-check-except (0 s)
+   PASS     eco1-layout (248 s)
+   PASS     eco1-views (73 s)
+   PASS     eco1-signoff (1900 s)
+   ...      (every own check of the ECO layout passed)
+   signoff: 32 passed, 0 failed, 0 pending
+
+Release 1.0 rebuilt exactly once more: SIGNOFF PASS for ``ptw`` with the
+closing run's figures. The patch came out as in the second release run (699
+cells added, 147 removed, proved in round 4), and the ECO layout byte for byte
+as in this session's trial of the same commit.
+
+The ECO's sign-off run (excerpt):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 320 s
+   PASS  slack        42 of 42 items passed, 394 s
+   PASS  frozen       6 of 6 items passed, 465 s
+           note: placement: frozen.except allows 147 changes
+   PASS  rtl          6 of 6 items passed, 537 s
+   PASS  gatesim      24 of 24 items passed, 638 s
+   PASS  power        4 of 4 items passed, 931 s
+   PASS  drc          3 of 3 items passed, 979 s
+   PASS  ir           2 of 2 items passed, 1118 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS ptw-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its goals: cells_added 851 (at most 1,100), cells_moved 0, nets_rerouted 2,893
+(at most 3,000), and the specification's throughput, virus and outline bounds.
+Equivalence proves the next state, clock and reset of all 12,903 registers, all
+216 outputs and all 1,061 macro inputs equal to the resynthesized patched RTL,
+and the RTL check the same against the patched RTL; every bench test passes
+from each of four starts on the final netlist. The own checks on the ECO layout
+passed: clock skew with derates 75.9, 55.6 and 47.9 ps at SS, TT and FF
+(limit 80), SLVT 1.1% of 73,641 cells, the floorplan and scan check, a pattern
+through each of the 16 chains, the four-state and virus activity runs, the
+abstract against the pin order, the timing model comparison, and the bad-input
+cases.
+
 Before and after
 ----------------
 
-Release 1.0 is the first half of the second release run, release 1.1 its
+Release 1.0 is the first half of the third release run, release 1.1 its
 second half. Setup and hold are the sign-off command's worst slack; skew is the
 own check with derates; drop and power are at the virus's activity and are
 estimates (typical-only SRAM views and the specification's SRAM power).
@@ -290,22 +378,22 @@ estimates (typical-only SRAM views and the specification's SRAM power).
      - release 1.1
    * - setup, func, SS
      - +144.1 ps
-     - +18.9 ps
+     - +23.1 ps
    * - setup, shift, SS
      - +22.9 ps
-     - +6.5 ps
+     - +22.5 ps
    * - hold, func, FF / TT / SS
      - +9.4 / +16.2 / +27.3 ps
-     - +9.7 / +16.2 / +27.0 ps
+     - +9.2 / +14.4 / +19.8 ps
    * - clock skew with derates, SS / TT / FF
      - 70.8 / 51.1 / 41.5 ps
-     - 70.1 / 50.7 / 42.6 ps
+     - 75.9 / 55.6 / 47.9 ps
    * - placed cells, cell area
      - 72,937, 10,977 um2
-     - 73,734, 11,063 um2
+     - 73,641, 11,053 um2
    * - utilization, wire length
      - 59.5%, 764,602 um
-     - 59.7%, 791,818 um
+     - 59.7%, 795,288 um
    * - SLVT share
      - 0.8%
      - 1.1%
@@ -319,26 +407,34 @@ estimates (typical-only SRAM views and the specification's SRAM power).
      - 24 of 24
      - 24 of 24
 
-The setup margin of release 1.1 is small: the new logic joins the miss path
-into the walker state registers, and repair could use only new cells. The
-worst setup path at SS in func runs from ``u_walkers.root_abort_context[0]``
-to the enable of ``clock_gate_copy_217``, and in shift from ``rst_n`` to
-``snp_ready``.
+The setup margin of release 1.1 is 23 ps at SS in both modes. The worst
+functional path runs from the tag SRAM (``u_cache.u_tag.u_macro``) to the
+enable of ``clock_gate_copy_373``; the worst shift path from ``rst_n`` to
+``snp_ready``, through the core reset's nets that now drive the new loads
+through buffers. Skew rose by 5 to 6 ps at each corner and keeps 4.1 ps to its
+limit at SS: the new registers hang on existing leaf nets, and 182 released
+cells on data paths took the SLVT cell of the same footprint (no clock cell
+changed).
 
 Frozen check
 ------------
 
-The sign-off command's frozen check, against the released routed DEF:
+The sign-off command's frozen check of the third release run, against the
+released routed DEF:
 
 .. code-block:: text
 
-   PASS  frozen       6 of 6 items passed, 804 s
+   PASS  frozen       6 of 6 items passed, 465 s
            note: placement: frozen.except allows 147 changes
 
-Its figures: cells_added 944, cells_removed 147, cells_resized 0, cells_moved 0,
-nets_rerouted 4,088. Fill is not compared by the placement item, so the fill
-taken out and put back needs no exception. The clock tree is not frozen: the
-27 new registers hang on the clock leaf nets of their neighbours.
+Its figures: cells_added 851, cells_removed 147, cells_resized 182 (the
+threshold swaps, same footprint and place), cells_moved 0, nets_rerouted 2,893
+(4,088 in the second release run). A comparison of the two DEFs net by net,
+written for this record, gives the same count: 2,063 released nets with other
+wire geometry, 767 new nets and 63 removed. Fill is not compared by the
+placement item, so the fill taken out and put back needs no exception. The
+clock tree is not frozen: the 27 new registers hang on the clock leaf nets of
+their neighbours.
 
 On the way
 ----------
@@ -403,19 +499,64 @@ database, while the scripts were written; the figures are the scripts' own.
        power, ir, goals, frozen)
      - equivalence and RTL comparison proved, 24 of 24 gate-level runs, power
        46.4 mW, drop 1.66% VDD and 1.45% VSS, frozen passed; nets rerouted 4,088
+   * - where the changed wires lie, second release run's layout against the
+       release (DEF net by net)
+     - 3,165 released nets with other geometry, 860 new and 63 removed: the
+       4,088 of the frozen check. 2,208 of the 3,165 kept their pins; for
+       1,283 of those the change lay within 1 um of a new cell and for 345
+       more within 2 um, where a new cell's pins needed the M2 tracks of
+       the released wires
+   * - incremental global route with congestion allowed
+     - the same layout as before, byte for byte: the global route took no
+       wires off other nets (1,570 changed after it, the nets destroyed)
+   * - nets not routed in a round held as dont_touch during the route
+     - 3,126 changed after the first route (3,154 before); the router still
+       moved them; setup -67.6 ps at the end
+   * - the same nets passed to the router to give way last
+     - 3,040 after the first route (3,154 without); setup -75.8 ps at the end
+   * - three free sites on either side of a new cell
+     - 2,987 after the first route; 3,307 at the end, setup -69.7 ps
+   * - with released M1 and M2 wiring over a hole counted as 0.15 um a
+       wire and site, and nets giving way last
+     - 2,782 after the first route, 3,133 at the end (3,393 by the DEF
+       comparison), setup -54.4 ps
+   * - and nets that only gain pins keeping their wires
+     - 2,698 after the first route, 3,003 at the end (3,240 by the DEF
+       comparison); the repair with threshold swaps inside the timing repair
+       swapped no cell, and setup ended at -49.2 ps
+   * - wiring counted as 0.4 and 0.8 um, threshold swaps by the stage itself
+     - 2,553 and 2,298 after the first route; at 0.8 um 2,565 at the end
+       (2,816 by the DEF comparison), 569 released cells to SLVT, setup +6.2
+       ps in the stage's functional timing. Runs at 0.4 um whose third round
+       buffered 657 and 675 nets were stopped
+   * - sign-off checks of that layout with ``--only`` (frozen, goals, slack)
+     - frozen passed with 2,816 nets rerouted, but the shift mode's path from
+       ``rst_n`` to ``snp_ready`` missed by 106 ps at SS: the patch hangs up to
+       12 new loads on the core reset's nets, and the stage timed the
+       functional setting, in which that path is off
+   * - the stage timed with the reset bypass on
+     - the path was seen, but repair stopped at -109.2 ps: it could not
+       touch the released reset nets, and 1,085 released cells went to SLVT
+   * - new loads of released nets that gain four or more driven through one
+       new buffer (114 nets)
+     - 851 cells added, 182 threshold swaps, setup +8.6 ps and hold +9.1 ps
+       at FF in the stage; with ``--only`` frozen, goals and slack: frozen
+       passed with 2,893 nets rerouted, setup +23.1 ps func and +22.5 ps
+       shift at SS, hold +9.2 ps at FF
 
 Open
 ----
 
-- ``nets_rerouted`` 4,088 against the plan's ceiling of 3,000 (signoff/pending).
-  The patch changes the pins of 1,570 nets, repair's 245 buffers bring the
-  nets whose wires the stage destroys to 1,817, and the router moves about
-  2,000 neighbouring nets while it routes them. Holding the other nets' wires
-  as fixed shapes during the route is not implemented; keeping the old wires
-  of nets that only gain a load, with a repair that then closes setup, is the
-  next thing to try.
-- Setup closes by a thin margin, and only after the third repair round
-  buffers the paths into the new logic.
+Nothing of ECO 1 is left on the pending list. What stays weak:
+
+- Setup keeps 23 ps at SS in each mode and skew 4.1 ps to its limit at SS;
+  182 released cells took the SLVT cell of the same footprint to close setup
+  without moving a wire.
+- The layout stage times the functional mode with the reset bypass on, which
+  covers the shift mode's paths through that bypass; other shift-mode paths
+  are judged only by the sign-off command.
+- The count of nets rerouted keeps 107 nets to the ceiling; most of the
+  changed released wires still lie next to new cells.
 - A read decided in L2 before the line's fill can still be issued after it
   when its AR waits (Protocol models, Install wait). The rule covers the
   decision, not the AR.

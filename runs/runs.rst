@@ -298,3 +298,21 @@ area from the flow's report. A record of each run follows the table.
      -
      - 0
      - 944 cells added, 147 removed
+   * - `eco1-layout2 <eco1.rst>`_
+     - ``97b3d8b``
+     - ECO 1 layout stage revised for nets rerouted: wiring-aware placement, load buffers, threshold swaps, reset bypass timed; the trial runs are in the record, section On the way
+     - +8.6
+     - 0
+     - +9.1
+     - not read
+     - 0
+     - 851 cells added, 147 removed
+   * - `release-1.1c <eco1.rst>`_
+     - ``97b3d8b``
+     - release 1.0 and ECO 1 to GDS and views, both sign-off runs and every own check; SIGNOFF PASS on both
+     - +23.1 func, +22.5 shift (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     -
+     - 0
+     - 851 cells added, 147 removed

@@ -32,16 +32,16 @@ ptw-eco1,bench_virus_miss_rate,0.685
 ptw-eco1,bench_virus_snoop_rate,1
 ptw-eco1,bench_virus_start_ns,1585
 ptw-eco1,bench_virus_toggle,0.5
-ptw-eco1,cell_area_um2,11063.1
+ptw-eco1,cell_area_um2,11053.4
 ptw-eco1,core_area_um2,34390.1
 ptw-eco1,die_area_um2,35283.6
 ptw-eco1,excepted_endpoints,7972
 ptw-eco1,exceptions,10
-ptw-eco1,hold_slack_ns,0.009656
+ptw-eco1,hold_slack_ns,0.009206
 ptw-eco1,max_delays_ns,1.176
 ptw-eco1,period_ns,1.176
-ptw-eco1,power_mw,46.3803
-ptw-eco1,setup_slack_ns,0.00652
+ptw-eco1,power_mw,46.38
+ptw-eco1,setup_slack_ns,0.02246
 ptw-eco1,synth_cells,59396
 ptw-eco1,timed_endpoints,55144
-ptw-eco1,wire_length_um,791818
+ptw-eco1,wire_length_um,795288
