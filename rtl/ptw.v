@@ -261,6 +261,11 @@ module ptw #(
   wire install_valid;
   wire [5:0] install_walker;
   wire [1:0] install_level;
+  wire park_valid;
+  wire [5:0] park_walker;
+  wire [1:0] park_slot;
+  wire pop_valid;
+  wire [1:0] pop_slot;
   wire cmp_valid;
   wire [5:0] cmp_walker;
   wire cmp_own_pending;
@@ -379,6 +384,11 @@ module ptw #(
     .install_valid(install_valid),
     .install_walker(install_walker),
     .install_level(install_level),
+    .park_valid(park_valid),
+    .park_walker(park_walker),
+    .park_slot(park_slot),
+    .pop_valid(pop_valid),
+    .pop_slot(pop_slot),
     .ar_grant(ar_grant),
     .beat_valid(beat_valid),
     .beat_walker(beat_walker),
@@ -457,6 +467,11 @@ module ptw #(
     .install_valid(install_valid),
     .install_walker(install_walker),
     .install_level(install_level),
+    .park_valid(park_valid),
+    .park_walker(park_walker),
+    .park_slot(park_slot),
+    .pop_valid(pop_valid),
+    .pop_slot(pop_slot),
     .last_line_valid(last_line_valid),
     .last_line_walker(last_line_walker),
     .cmp_valid(cmp_valid),

@@ -45,6 +45,11 @@ module ptw_line_cache #(
   output install_valid,
   output [5:0] install_walker,
   output [1:0] install_level,
+  output park_valid,
+  output [5:0] park_walker,
+  output [1:0] park_slot,
+  output pop_valid,
+  output [1:0] pop_slot,
   output last_line_valid,
   output [5:0] last_line_walker,
 
@@ -257,7 +262,10 @@ module ptw_line_cache #(
   wire victim_found = |free_ways;
   wire [1:0] victim_way = l2_pointer + victim_step;
 
-  assign miss_valid = l2_go && !l2_hit;
+  // a line that waits in the install buffer is not read again: its lookup parks until that install ends
+  wire line_installing;
+
+  assign miss_valid = l2_go && !l2_hit && !line_installing;
   assign miss_walker = l2_walker;
   assign miss_set = l2_set;
   assign miss_way = victim_way;
@@ -594,6 +602,26 @@ module ptw_line_cache #(
   end
 
   assign install_valid = install_pop && !head_orphan;
+
+  // a parked lookup waits on the oldest entry that holds its line
+  reg [3:0] waited_slots;
+
+  always @(*) begin
+    for (k = 0; k < 4; k = k + 1) begin
+      waited_slots[k] = install_used[k] && !install_cancelled[k] && install_line_q[k] == l2_line;
+    end
+  end
+
+  wire [7:0] waited_twice = {waited_slots, waited_slots};
+  wire [2:0] waited_from_head = waited_twice[install_head +: 3];
+  wire [1:0] waited_step = waited_from_head[0] ? 2'd0 : (waited_from_head[1] ? 2'd1 : (waited_from_head[2] ? 2'd2 : 2'd3));
+
+  assign line_installing = |waited_slots;
+  assign park_valid = l2_go && !l2_hit && line_installing;
+  assign park_walker = l2_walker;
+  assign park_slot = install_head + waited_step;
+  assign pop_valid = install_pop;
+  assign pop_slot = install_head;
   assign install_walker = install_walker_q[install_head];
   assign install_level = install_level_q[install_head];
 

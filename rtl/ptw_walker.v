@@ -54,6 +54,11 @@ module ptw_walker #(
   input install_done_valid,
   input [5:0] install_done_walker,
   input [1:0] install_done_level,
+  input park_valid,
+  input [5:0] park_walker,
+  input [1:0] park_slot,
+  input pop_valid,
+  input [1:0] pop_slot,
 
   output busy,
   output eligible,
@@ -96,6 +101,7 @@ module ptw_walker #(
   reg [1:0] follow_level;
   reg linked;
   reg [2:0] leader_ready;
+  reg parked;
 
   reg [3:0] walk_context;
   reg [35:0] walk_vpn;
@@ -110,7 +116,10 @@ module ptw_walker #(
   wire alloc_here = alloc_valid && alloc_walker == INDEX;
   wire reload_here = reload_valid && reload_walker == INDEX;
   wire miss_here = miss_valid && miss_walker == INDEX;
-  wire retry_here = (lookup_retry_valid && lookup_retry_walker == INDEX) || (consume_retry_valid && consume_retry_walker == INDEX);
+  // a parked lookup keeps its install slot in the fetch place, which is free while the walk has no read,
+  // and is repeated once that install has ended
+  wire wake_here = parked && pop_valid && pop_slot == fetch_place_q[1:0];
+  wire retry_here = (lookup_retry_valid && lookup_retry_walker == INDEX) || (consume_retry_valid && consume_retry_walker == INDEX) || wake_here;
   wire advance_here = advance_valid && advance_walker == INDEX;
   wire complete_here = complete_valid && complete_walker == INDEX;
   wire beat_here = beat_valid && beat_walker == INDEX;
@@ -118,6 +127,7 @@ module ptw_walker #(
   wire done_here = done_valid && done_walker == INDEX;
   wire consume_here = advance_here || complete_here;
   wire abort_here = abort && state != IDLE && !done_here;
+  wire park_here = park_valid && park_walker == INDEX;
 
   // leader progress, checked against a link being set up as well: a follower looks up a level that it
   // shares with its leader only once the leader has consumed that level's line, and walks on alone past it
@@ -212,6 +222,17 @@ module ptw_walker #(
     end
   end
 
+  // parked until the install of the current line ends; an abort in the same cycle wins
+  always @(posedge clk) begin
+    if (reset) begin
+      parked <= 1'b0;
+    end else if (abort_here || wake_here) begin
+      parked <= 1'b0;
+    end else if (park_here) begin
+      parked <= 1'b1;
+    end
+  end
+
   // walk control
   always @(posedge clk) begin
     if (alloc_here) begin
@@ -282,7 +303,7 @@ module ptw_walker #(
 
   ptw_clock_gate u_walk_gate (
     .clk(clk),
-    .enable(alloc_here || reload_here || consume_here || miss_here),
+    .enable(alloc_here || reload_here || consume_here || miss_here || park_here),
     .test_enable(scan_en),
     .gated_clk(walk_clock)
   );
@@ -302,6 +323,8 @@ module ptw_walker #(
 
     if (miss_here) begin
       fetch_place_q <= {miss_cached, miss_way, miss_set};
+    end else if (park_here) begin
+      fetch_place_q[1:0] <= park_slot;
     end
   end
 

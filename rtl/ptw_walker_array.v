@@ -42,6 +42,11 @@ module ptw_walker_array #(
   input install_valid,
   input [5:0] install_walker,
   input [1:0] install_level,
+  input park_valid,
+  input [5:0] park_walker,
+  input [1:0] park_slot,
+  input pop_valid,
+  input [1:0] pop_slot,
 
   input [WALKERS-1:0] ar_grant,
   input beat_valid,
@@ -89,6 +94,8 @@ module ptw_walker_array #(
   reg install_done_valid;
   reg [5:0] install_done_walker;
   reg [1:0] install_done_level;
+  reg pop_done_valid;
+  reg [1:0] pop_done_slot;
   wire [WALKERS-1:0] root_abort;
 
   // root writes abort the walks of their context one cycle later
@@ -112,10 +119,12 @@ module ptw_walker_array #(
       abort_last <= {WALKERS{1'b0}};
       release_valid <= 1'b0;
       install_done_valid <= 1'b0;
+      pop_done_valid <= 1'b0;
     end else begin
       abort_last <= abort;
       release_valid <= consume_valid;
       install_done_valid <= install_valid;
+      pop_done_valid <= pop_valid;
     end
   end
 
@@ -125,6 +134,7 @@ module ptw_walker_array #(
     release_all <= consume_all;
     install_done_walker <= install_walker;
     install_done_level <= install_level;
+    pop_done_slot <= pop_slot;
   end
 
   wire [63:0] abort_last_wide = {{(64-WALKERS){1'b0}}, abort_last};
@@ -185,6 +195,11 @@ module ptw_walker_array #(
         .install_done_valid(install_done_valid),
         .install_done_walker(install_done_walker),
         .install_done_level(install_done_level),
+        .park_valid(park_valid),
+        .park_walker(park_walker),
+        .park_slot(park_slot),
+        .pop_valid(pop_done_valid),
+        .pop_slot(pop_done_slot),
         .busy(busy[w]),
         .eligible(eligible[w]),
         .level(level[2*w +: 2]),
