@@ -6,9 +6,6 @@ synthesize = gatesyn tools/synth.tcl $(1) $(or $(2),default) $(3) > $(1)/log 2>&
 # $(1) stage script, $(2) input database, $(3) output folder, $(4) netlist
 layout = STAGE_IN=$(2) STAGE_OUT=$(3) NETLIST=$(4) laypnr -exit flow/$(1).tcl > $(3)/log 2>&1
 
-# the detailed route of an ECO round, with the router's own option for nets that give way last
-eco_route_hook := tools/eco_route.tcl
-
 # warnings that mean a constraint or setting matched nothing; $(1) log
 check_layout_log = ! grep -E 'STA-0(363|366|367|368|369|471|472|473|474)|ORD-2005|not found\.' $(1)
 
@@ -18,9 +15,6 @@ reference = gatesyn ref --top ptw $(foreach lib,$(4),--lib $(lib)) $(if $(2),-G 
 # $(1) real folder with in/ holding ref.v, ref.v.boxes, net.v and stages/, $(2) libraries
 equivalence = sed -e "s|@LIBERTY@|$(call quoted_list,$(2))|" tools/equivalence.yaml > $(1)/job.yaml && cd $(1) && eqcheck --config job.yaml > log 2>&1
 
-# proof of an ECO patch, called by the patch computation with a real folder holding in/ref.v and in/net.v and the
-# libraries; see eco_proof.py
-eco_prove = python3 tools/eco_proof.py
 
 empty :=
 space := $(empty) $(empty)
