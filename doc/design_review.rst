@@ -10,10 +10,12 @@ R1 to R10 and m1 to m7 come from the first check, C1 to C5 from a second
 check of the fixed plan, A1 to A21 from the same check of later changes to
 the architecture, and E1 to E10 from the check of the plan of ECO 1 (release
 1.1), in which the reviewer had only the requirements, the specification and
-that plan. The cover names the testbench run (``+test=<name>``), the
-protocol model (``make model``), the project's own check (``make four-state``,
-``make scan-shift``) or the report that shows the fix, or states that nothing
-covers it yet.
+that plan. The install wait of ECO 1 is part of the mainline RTL and testbench
+from release 1.2, and E1 to E10 are covered there, except E9, which concerns
+only the ECO layout of release 1.1. The cover names the testbench run
+(``+test=<name>``), the protocol model (``make model``), the project's own
+check (``make four-state``, ``make scan-shift``) or the report that shows the
+fix, or states that nothing covers it yet.
 
 .. list-table::
    :header-rows: 1
@@ -401,11 +403,13 @@ covers it yet.
        the install buffer. A miss that follows W at L2 counts L1 as consumed,
        looks it up at once, misses, and fetches it again.
      - minor
-     - Release 1.0: none, the second install is dropped as a duplicate.
-       Release 1.1 (ECO 1): a lookup of a line held by the install buffer
-       parks until that install ends (specification, section Install wait).
-     - ``+test=basic`` of the ECO 1 test patch (install window rounds, which
-       fail on release 1.0 with the duplicate read printed), ``make model``
+     - None in release 1.0, where the second install is dropped as a
+       duplicate. ECO 1 fixed it in release 1.1, so a lookup of a line held by
+       the install buffer parks until that install ends (specification,
+       section Install wait). The rule is in the mainline RTL from release
+       1.2.
+     - ``+test=basic`` (install window rounds, which fail on release 1.0 with
+       the duplicate read printed), ``make model``
    * - E1
      - An abort in the cycle of a park (a snoop whose S3 falls on the L2 miss)
        or of a wake (a partial match in S3 as the registered pop arrives) is
@@ -415,8 +419,8 @@ covers it yet.
      - An abort wins over both. ``parked`` is cleared by an abort before it is
        set by a park, the park event is squashed by an abort in its cycle as
        the miss event is, and the restart has priority over the wake.
-     - ``+test=abort`` of the ECO 1 test patch (a store and a ROOT write
-       swept over every cycle of the wait, the park and the wake included)
+     - ``+test=abort`` (a store and a ROOT write swept over every cycle of
+       the wait, the park and the wake included)
    * - E2
      - The plan repeated from L0 a lookup that missed while its line's beat
        was at the head of the R skid buffer. A leaf beat can wait there as
@@ -434,14 +438,14 @@ covers it yet.
        anyway.
      - minor
      - None in the design. The wait bound is stated, and the workload and
-       virus figures are measured on the ECO against their bounds.
-     - ``+test=workload``, ``+test=virus`` on the patched RTL
+       virus figures are measured with the install wait against their bounds.
+     - ``+test=workload``, ``+test=virus``
    * - E4
      - With two entries for one line, parking on the lowest slot number can
        wait on the younger duplicate after the older install completed.
      - minor
      - The walk parks on the matching entry nearest the head.
-     - ``+test=basic`` of the ECO 1 test patch (two entries for one line)
+     - ``+test=basic`` (two entries for one line)
    * - E5
      - The plan did not define REQUEST and LOOKUP, nor state that the full
        snoop compare covers REQUEST and that an abort leaves no discard mark
@@ -459,30 +463,35 @@ covers it yet.
      - Restated: the snoop aborts a walk parked on the line, and only a
        restarted walk whose root reload was in flight at S1 is woken by the
        cancelled entry's drop.
-     - ``+test=snoop`` of the ECO 1 test patch (a store to the awaited line
-       in every cycle of the wait, and after a timeout drop)
+     - ``+test=snoop`` (a store to the awaited line in every cycle of the
+       wait, and after a timeout drop)
    * - E7
      - No test or model covered the new stall and wake.
      - minor
      - A bench case and a model rule were added with the ECO.
-     - ``make model`` (``FIX_INSTALL_WAIT``), and the ECO 1 test patch in
-       ``+test=basic``, ``abort``, ``snoop`` and ``reset`` (a core reset
-       while a walk waits)
+     - ``make model`` (``FIX_INSTALL_WAIT``), ``+test=basic``, ``abort``,
+       ``snoop`` and ``reset`` (a core reset while a walk waits)
    * - E8
      - The plan said each chain grows by one or two, but the three pop
        registers join one chain, and the QN-only flip-flops change each chain's
        inversion count.
      - minor
-     - Chain growth is taken from the stitched ECO netlist, and the scan
-       shift check runs on it.
-     - ``make eco1-scan-shift``
+     - Chain growth was taken from the stitched ECO netlist, and the scan
+       shift check ran on it. From release 1.2 the new registers are stitched
+       with the rest in the layout of the whole RTL.
+     - ``make scan-shift`` on the final netlist
    * - E9
      - Repair by upsizing a released cell overlaps its locked neighbours, or
        moves a cell.
      - minor
-     - Released cells are not resized or moved; repair uses new buffers and
-       the sizes of new cells.
-     - sign-off ``frozen`` (placement kept, ``cells_moved`` 0)
+     - Released cells are not moved or upsized. Repair uses new buffers and
+       the sizes of new cells, and a released logic cell on a failing path may
+       take the SLVT cell of the same footprint, which keeps its place, pins
+       and wires. In release 1.1, 182 released cells took that cell, and no
+       cell or wire moved for it (run record "ECO 1: install wait").
+     - sign-off ``frozen`` on release 1.1 (placement kept, ``cells_moved`` 0,
+       ``cells_resized`` 182). Not applicable from release 1.2, which builds
+       its whole layout from the RTL with ECO 1 folded in.
    * - E10
      - A restarted walk's root lookup was thought to reach L2 uncompared by the
        snoop, since the S1 compare excludes a walk whose root reload is in

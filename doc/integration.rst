@@ -10,36 +10,40 @@ L2 TLBs. APB, clocks, resets and scan leave the north edge. The block uses M1 to
 M7 for signals and M8 and M9 for its power mesh, and takes its supply from
 bumps over it. Port behaviour is given in Loure-PTW interface.
 
-The block is signed off. One ``make signoff`` on a clean clone of commit
-``e0605e2``, the closing run, gave SIGNOFF PASS with 27 checks passed, and the
-project's scripted checks all passed on the same layout. The figures below come
-from the routed layout of the closing run, and the limits that remain are
-listed in Known limits.
+Releases
+========
 
-Release 1.1
-===========
+Release 1.0 (commit ``e0605e2``) was signed off by the closing run, one
+``make signoff`` on a clean clone of that commit, which gave SIGNOFF PASS with
+27 checks passed, and the project's scripted checks all passed on the same
+layout. Release 1.1 (commit ``97b3d8b``) is release 1.0 with the install wait
+(Loure-PTW specification, section Install wait), made as ECO 1 on the routed
+database of release 1.0 (Loure-PTW ECO 1 plan). Its outline, pins, pin order,
+macro places, power grid, bumps and port budgets are those of release 1.0, and
+no released cell moved. Its views were built by its ECO layout stage in the
+same way as release 1.0's, and the abstract check passes on them. Each of the
+two releases is rebuilt from its own commit with ``make signoff``.
 
-Release 1.1 is release 1.0 with ECO 1 (Loure-PTW ECO 1 plan), made on the
-routed database of release 1.0. Its outline, pins, pin order, macro places,
-power grid, bumps and port budgets are those of release 1.0, and no released
-cell moved. ``make eco1-views`` builds its views into ``build/eco1/views/`` in
-the same way as ``make views``, and the abstract check passes on them. The
-figures in this document are release 1.0's from the closing run, except where
-this section gives release 1.1's from the third release run of the run
-record "ECO 1: install wait":
+Release 1.2 is built by the mainline flow from the mainline RTL, which holds
+the install wait, and its whole layout is made again from that RTL with the
+revisions of the Loure-PTW hold, area and power recovery plan. Its figures will
+be given by its release run. Until that run, the figures in this document
+are release 1.0's from the closing run, except where this section gives
+release 1.1's from the third release run of the run record "ECO 1: install
+wait". The limits that remain are listed in Known limits.
 
-- Release 1.1's layout is proved equal to the patched RTL and gave SIGNOFF
-  PASS with every own check (README, Status). 182 released cells on data
-  paths carry the SLVT cell of the same footprint; pins and places are those
-  of release 1.0.
+- Release 1.1's layout is proved equal to its RTL and gave SIGNOFF PASS with
+  every own check. 182 released cells on data paths carry the SLVT cell of the
+  same footprint, and pins and places are those of release 1.0.
 - Clock skew of the ECO layout with derates: 75.9, 55.6 and 47.9 ps at SS,
   TT and FF, with 298 ps of insertion delay at SS. The 27 new registers hang
   on existing clock leaf nets.
 - Scan: 12,899 flip-flops. Chain 3 has 856 (as shifted in), chain 7 has 855
-  (inverted), chain 8 has 874 (as shifted in), and the others are unchanged;
-  the chains load in 874 shift cycles.
+  (inverted), chain 8 has 874 (as shifted in), and the others are unchanged.
+  The chains load in 874 shift cycles.
 - Worst hold inside the block: +9.2 ps at FF, +14.4 ps at TT and +19.8 ps at
-  SS; ``make eco1-model-compare`` passes at every corner.
+  SS. The comparison of the ECO layout's timing models with its routed block
+  passed at every corner.
 
 Clocks
 ======
@@ -496,12 +500,13 @@ Known limits
   9 ps of margin (70.8 ps against 80 ps in the closing run).
 - SRAM timing and power rest on typical-only views, so the SS and FF models,
   the power and the drop are estimates at every path through a macro.
-- In release 1.0, a follower that counts a level its leader had already
-  passed may read that line a second time while its install is pending
-  (Design review, A21). The fabric then sees an occasional duplicate read,
-  never wrong data. Release 1.1 (ECO 1) waits for the install instead
-  (Loure-PTW specification, section Install wait), and a read decided before
-  the line's fill can still reach the fabric after it.
+- A lookup of a line that waits in the install buffer parks until that
+  install is written or dropped, for at most 128 cycles (Loure-PTW
+  specification, section Install wait). A read decided before the line's fill
+  can still reach the fabric after it, and the fabric then sees an occasional
+  duplicate read, never wrong data. Release 1.0 did not wait, so a follower
+  that counted a level its leader had already passed could read that line a
+  second time (Design review, A21).
 - A snoop can abort a walk that never used the snooped line: a walk allocated
   while the snoop is in S1 or S2, because of the walker's previous walk, and a
   walk that only shares PA[21:6] with a line it consumed. The walk restarts and

@@ -657,18 +657,17 @@ testbench must accept both.
        level, and looks up all of them once that walk faults, aborts or ends.
        It finds the line in the cache, waits while the install is still
        pending, and reads it again if the install was dropped or cancelled, or
-       the line has since left the cache (release 1.0 reads it again while the
-       install is pending). A
-       miss that matches several walks follows the deepest match, and the
-       lowest walker index among equals.
+       the line has since left the cache (release 1.0 read it again while the
+       install was pending). A miss that matches several walks follows the
+       deepest match, and the lowest walker index among equals.
    * - a lookup of a line that waits in the install buffer (a follower of a
        walk past the level, or a walk that shares only the levels that walk
        has passed)
      - The walk waits until that install is written or dropped and then looks
        the line up again, so it reads each line once unless the install was
        dropped or cancelled. It waits at most 128 cycles, and a snoop to the
-       line restarts it as any walk looking the line up. This is the rule of
-       release 1.1; release 1.0 reads the line a second time.
+       line restarts it as any walk looking the line up (release 1.0 did not
+       wait and read the line a second time).
    * - a miss that would follow a walk in the cycle that walk releases its
        followers
      - The new follower is released in the next cycle.

@@ -100,7 +100,9 @@ cell count lies nearest the first estimate of 48,000: the first synthesis gave
 63,024 cells at 32 walkers and 53,731 at 24 (run sizing in the runs table). The
 frozen RTL synthesizes to 59,141 cells at 24 walkers (run trial8), and that
 count is the planned size. The first estimate was 23% low. Nothing is padded
-or cut to meet it. Hold, scan and clock tree buffers come on top of the count.
+or cut to meet it. With the install wait, the RTL synthesizes to 59,396 cells
+(run record "ECO 1: install wait"). Hold, scan and clock tree buffers come on
+top of the count.
 
 Operation
 =========
@@ -261,9 +263,8 @@ Without an abort, a walk can look a line up under the same key only after the
 walk that fetched it has consumed it, in the cycle its beat enters the install
 buffer, so such a line is read once. A walk restarted by an abort, or one that
 needs the line under another key, may still decide to read a line whose beat is
-in flight. This rule is part of release 1.1 (ECO 1). In
-release 1.0 such a lookup misses and reads the line again, and the second
-install is dropped as a duplicate (Design review, A21).
+in flight. Release 1.0 lacked the rule and read a line again from the fabric
+when its lookup found it waiting in the install buffer (Design review, A21).
 
 Snoop
 -----

@@ -360,8 +360,8 @@ that the leader had passed at allocation count as consumed, so a follower that
 shares a level whose install is still pending looks that line up at once and
 may fetch it again (a second fetch, not a data error, since the duplicate
 install is dropped). The model's walks have one level above the leaf, so this
-case does not arise in them. In release 1.1 such a lookup parks (section
-Install wait below).
+case does not arise in them. The RTL parks such a lookup (section Install wait
+below).
 
 Bench cases
 -----------
@@ -451,8 +451,9 @@ and gcc 12.4:
 Install wait
 ------------
 
-Release 1.1 (ECO 1) adds one rule to the lookup, which the pipeline model has
-as ``FIX_INSTALL_WAIT`` (Loure-PTW ECO 1 plan, section Rule). A lookup that
+Release 1.1 (ECO 1) adds one rule to the lookup, and the mainline RTL has it
+(Loure-PTW specification, section Install wait). The pipeline model has the
+rule as ``FIX_INSTALL_WAIT``, which is on in ``make model``. A lookup that
 misses in L2 while its line is held by an install buffer entry that is not
 cancelled parks its walk. The parked walk stays in LOOKUP, so the snoop
 still compares its current line exactly, but it requests no lookup. The pop
@@ -489,7 +490,7 @@ cycle of the pop is then never woken. The wake must stay registered.
        walker 1's beat is captured, and waits to issue its AR until its
        discarded beat has returned. Walker 1's beat fills A first, and walker
        0's AR for A is issued while A waits in the install buffer.
-     - fails with ``AR of a line being installed``; not removed by ECO 1
+     - fails with ``AR of a line being installed``; not removed by the rule
 
 The rule acts where the read is decided, in L2, and not at the AR. A read
 decided before the fill of its line can still be issued after it when its AR
