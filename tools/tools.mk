@@ -4,7 +4,10 @@
 synthesize = gatesyn tools/synth.tcl $(1) $(or $(2),default) $(3) > $(1)/log 2>&1
 
 # $(1) stage script, $(2) input database, $(3) output folder, $(4) netlist
-layout = STAGE_IN=$(2) STAGE_OUT=$(3) NETLIST=$(4) laypnr -exit flow/$(1).tcl > $(3)/log 2>&1
+layout = STAGE_IN=$(2) STAGE_OUT=$(3) NETLIST=$(4) HOLD_REPAIR_HOOK=$(hold_repair_hook) laypnr -exit flow/$(1).tcl > $(3)/log 2>&1
+
+# the hold repair of the layout stages, to the margin and no further
+hold_repair_hook := tools/hold_repair.tcl
 
 # warnings that mean a constraint or setting matched nothing; $(1) log
 check_layout_log = ! grep -E 'STA-0(363|366|367|368|369|471|472|473|474)|ORD-2005|not found\.' $(1)
