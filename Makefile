@@ -135,8 +135,3 @@ clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/place $(BUILD)/repair $(BUILD)/detail $(BUILD)/equivalence
 include scripts/checks.mk
 include flow/backend.mk
-
-# ECO 1 on the released routed database
-include flow/eco1_patch.mk
-include flow/eco1_layout.mk
-include scripts/eco1_checks.mk

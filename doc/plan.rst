@@ -473,11 +473,12 @@ needs it. Clock gates are the kit's ICG cell behind ``ptw_clock_gate``, with
 ``scan_en`` as test enable. The layout copies each gate to every group of up to 24 of its
 registers within 40 um and uses the LVT x4 gate cell, so that a gate drives
 its group as a leaf buffer would, and each group of up to 16 gate test pins
-gets a buffer of its own. Each SRAM clock pin hangs from a buffer whose level
-and size the timer picks so that it arrives mid-way among the registers. The
-repair round on extracted routes adds a delay buffer ahead of the registers
-that the routed tree clocks more than 23 ps (late arrival) before the latest
-one. The ``pclk`` domain is the APB slave and its side
+gets a buffer of its own. The tree is balanced on the placement and again on
+the extracted routes: a delay buffer goes ahead of the registers that the tree
+clocks more than 23 ps (late arrival) before the latest one, and in the second
+repair round on extracted routes more than 28 ps. Each SRAM clock pin hangs
+from a buffer whose level and size the timer picks so that it arrives about
+mid-way among the balanced registers (12 ps after the earliest). The ``pclk`` domain is the APB slave and its side
 of the handshake, near the north pins.
 
 The crossings are the register handshake (request and acknowledge through
@@ -695,8 +696,14 @@ chain crosses clocks. ``scan_en`` selects shift and is the clock gates' test
 enable. ``test_mode`` bypasses the reset synchronizers, whose flip-flops stay
 off the chains, and no chain ends on a synchronizer's first stage. The RTL ties
 ``scan_out`` low, and the flip-flops are swapped for scan flip-flops and
-stitched by location in the layout. ASAP7's scan flip-flop has only an inverted
-output, so a chain may invert its data.
+stitched by location in the layout. Once the clock tree is built, the chains
+are ordered again by clock leaf and place. Each of chains 0 to 14 takes the
+flip-flops of whole leaves from west to east, so that the 15 chains hold equal
+counts, and runs from its northmost flip-flop to the nearest next one, where a
+step into another leaf costs 2 um and a step into a leaf clocked over 3 ps
+later costs 40 um. A scan hop inside one leaf meets hold with no delay cell,
+and only a hop into a later leaf needs one. ASAP7's scan flip-flop has only an
+inverted output, so a chain may invert its data.
 
 Verification
 ============

@@ -1,7 +1,7 @@
 include tools/backend.mk
 
 PLATFORM := $(FLOW_HOME)/platforms/asap7
-BACKEND_SETTINGS := $(SETTINGS) flow/backend_settings.tcl flow/corners.tcl
+BACKEND_SETTINGS := $(SETTINGS) flow/backend_settings.tcl flow/corners.tcl flow/clock_balance.tcl flow/scan_order.tcl $(hold_repair_hook)
 MACRO_NAMES := fakeram_256x128 fakeram7_64x256 fakeram_256x64 fakeram7_256x34
 POWER_FREE_LIBS := $(foreach name,$(MACRO_NAMES),$(BUILD)/macros/$(name).lib)
 GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -11,7 +11,7 @@ FINAL := $(BUILD)/final
 VIEWS := $(BUILD)/views
 SLVT_LIMIT := 0.35
 
-.PHONY: cts cts_repair route eco finish gds views model-compare macro-libs bumps clock-skew vt-mix check-backend-cases backend clean-backend
+.PHONY: cts cts_repair route eco finish gds views model-compare macro-libs bumps clock-skew vt-mix hold-buffers check-cases-hold check-backend-cases backend clean-backend
 
 # SRAM Liberty without power
 macro-libs: $(POWER_FREE_LIBS)
@@ -71,6 +71,22 @@ clock-skew: $(FINAL)/ptw.odb scripts/clock_skew.tcl
 
 vt-mix: $(FINAL)/ptw.odb scripts/vt_mix.tcl
 	tclsh scripts/vt_mix.tcl $(FINAL)/ptw.v $(SLVT_LIMIT)
+
+# hold buffers of the final netlist by the pin that each chain of them ends at, against the release goals
+HOLD_BUFFER_LIMITS := --max-total 2000 --max-scan 300
+hold-buffers: $(FINAL)/ptw.odb scripts/hold_buffers.py
+	python3 scripts/hold_buffers.py $(FINAL)/ptw.v $(HOLD_BUFFER_LIMITS)
+
+# the hold buffer check on its bad inputs: each must fail with the reason that its case names
+check-cases-hold: scripts/hold_buffers.py
+	@mkdir -p $(BUILD)/cases
+	@for case in tests/cases/hold_buffers_*; do \
+		if python3 scripts/hold_buffers.py $$case/ptw.v $$(cat $$case/limits) > $(BUILD)/cases/$$(basename $$case).log 2>&1; \
+		then echo "$$case: passed, but must fail"; cat $(BUILD)/cases/$$(basename $$case).log; exit 1; \
+		elif grep -q -F "$$(cat $$case/expect)" $(BUILD)/cases/$$(basename $$case).log; \
+		then echo "$$case: failed as it must"; grep FAIL $(BUILD)/cases/$$(basename $$case).log; \
+		else echo "$$case: failed for another reason"; cat $(BUILD)/cases/$$(basename $$case).log; exit 1; fi; \
+	done
 
 # own checks on bad inputs: each must fail
 check-backend-cases: $(FINAL)/ptw.odb $(VIEWS)/ptw.gds
@@ -140,7 +156,7 @@ model-compare: $(VIEWS)/ptw.gds scripts/model_compare.tcl
 	done
 	cat $(COMPARE)/slow.table $(COMPARE)/typical.table $(COMPARE)/fast.table
 
-backend: finish gds bumps clock-skew vt-mix
+backend: finish gds bumps clock-skew vt-mix hold-buffers
 
 clean-backend:
 	rm -rf $(BUILD)/cts $(BUILD)/cts_repair $(BUILD)/route $(BUILD)/eco $(FINAL) $(VIEWS) $(COMPARE) $(BUILD)/macros $(BUILD)/cases

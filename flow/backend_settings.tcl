@@ -5,6 +5,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_max_skew 40
 set clock_max_slew 50
 set clock_skew_limit 80
+# release 1.2 goal at the slow corner, with derates
+set clock_skew_goal 72
 # clock gate copies: each drives at most this many registers within a square of this side (um)
 set clock_gate_cell ICGx4_ASAP7_75t_L
 set clock_gate_sinks 24
@@ -18,16 +20,38 @@ set test_enable_span 40
 set clock_balance_window 23
 # a delayed group must stay this much (ps) ahead of the latest, since its new wires are not yet extracted
 set clock_balance_guard 6
+# the second balance on extracted routes takes only the groups that fell this far (ps) behind the latest register
+set clock_balance_window_outliers 28
 set clock_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+# SRAM clock pins aim this much (ps) after the earliest register, about mid-way in the balanced tree; 4 ps put
+# them at the early end, where they set the skew (80.9 ps at SS against 70.2 ps)
+set clock_sram_lead 12
+
+# scan chains ordered again after the tree: a hop into another leaf costs this much wire (um), and one into
+# a leaf clocked more than scan_order_delta (ps) later costs the detour, since only that hop needs hold delay
+set scan_order_leaf_cost 2
+set scan_order_late_cost 40
+set scan_order_delta 3
 
 # timing repair
-set hold_margin 8
-set setup_margin 10
+# before the routed repair hold is mended only where it fails, with no padding of ends that meet it
+set hold_margin -1
+# setup is repaired to 90 ps, since release 1.2 keeps 100 ps at SS by sign-off, which read 18 ps better than the flow
+# on release 1.0
+set setup_margin 90
+# an input port whose capture registers miss hold by more than port_hold_miss (ps) after the tree gets this delay
+# cell, 35 to 49 ps at FF and 54 to 95 ps at SS, where its paths keep port_hold_setup (ps) of setup
+set port_hold_cell HB4xp67_ASAP7_75t_L
+set port_hold_miss 10
+set port_hold_setup 150
+# the delay cells serve hold repair alone
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_barred {}
 # slew kept 10% inside the limits after the tree: sign-off read the test enable of the clock gate copies
 # at 326.5 ps against 320 where the flow's own estimate passed it
 set slew_margin 10
-# on extracted wires the estimate's allowance is no longer needed; what is left covers flat timing at the chip
-set eco_hold_margin 5
+# on extracted wires the flow's hold agreed with sign-off's within 0.4 ps on release 1.0, so a small margin is enough
+set eco_hold_margin 3
 
 # routing
 # no reserve on M4 to M7: over a macro and at its pin edge only these layers are open, and a gcell row that

@@ -27,3 +27,14 @@ proc overflow {report} {
     }
     return $count
 }
+
+# hold repair with the delay cells, which are barred again afterwards; the repair call itself is a tool hook
+source $::env(HOLD_REPAIR_HOOK)
+proc repair_hold {margin} {
+    unset_dont_use $::hold_cells
+    if {[llength $::hold_barred]} { set_dont_use $::hold_barred }
+    repair_hold_to_margin $margin
+    if {[llength $::hold_barred]} { unset_dont_use $::hold_barred }
+    set_dont_use $::hold_cells
+    set_dont_use $::dont_use
+}

@@ -165,9 +165,16 @@ proc centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# clock balance on the placement
+# done here as well as on the extracted routes, so that the scan order and the hold repair see the balanced
+# tree; balanced only on the routes, about a quarter of the leaves moved 16 ps after both
+source flow/clock_balance.tcl
+estimate_parasitics -placement
+puts "cts: [balance_clock clock_delay_tree 1 $clock_balance_window] clock delay buffers"
+
 # SRAM clock pins back on the register tree
 # each SRAM pin gets a buffer beside it, hung from the input of the nearest leaf driver or from the level
-# above, and sized so that the pin's arrival lies nearest the middle of the registers' arrivals
+# above, and sized so that the pin's arrival lies nearest a point about mid-way among the balanced registers
 estimate_parasitics -placement
 set arrivals {}
 foreach inst [$block getInsts] {
@@ -177,7 +184,7 @@ foreach inst [$block getInsts] {
     if {[get_full_name [get_property $clock_pin clocks]] ne "clk"} continue
     lappend arrivals [get_property $clock_pin arrival_max_rise]
 }
-set target [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}]
+set target [expr {[tcl::mathfunc::min {*}$arrivals] + $clock_sram_lead}]
 puts [format "cts: registers clocked from %.1f to %.1f ps, SRAM target %.1f ps" \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
 
@@ -238,6 +245,10 @@ foreach pin $sram_pins {
     incr index
 }
 global_connect
+
+# scan chains in the order of the built tree
+estimate_parasitics -placement
+source flow/scan_order.tcl
 
 # trunk rule
 # nets that reach no sink carry the tree from the north pin to the leaf drivers, at double spacing

@@ -17,7 +17,35 @@ report_worst_slack -min
 # setup at the slow corner, then hold at the fast one
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+
+# port inputs
+# an input's minimum delay counts from a reference register with the early derate on its clock and the late
+# one on the capture clock, so its capture registers miss hold by up to 40 ps at SS; one delay cell after the
+# port's buffer covers every register that the port feeds, where the repair would chain small cells at each
+unset_dont_use $port_hold_cell
+set port_delays 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} continue
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set data [[[lindex $loads 0] getInst] findITerm Y]
+    set hold inf
+    set setup inf
+    foreach iterm [[$data getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set hold [expr {min($hold, [get_property $pin slack_min])}]
+        set setup [expr {min($setup, [get_property $pin slack_max])}]
+    }
+    if {$hold >= -$port_hold_miss || $setup < $port_hold_setup} continue
+    set name [string map {[ _ ] _} [$bterm getName]]
+    insert_buffer -buffer_cell $port_hold_cell -net [[$data getNet] getName] -buffer_name hold_port_$name -net_name hold_port_${name}_net
+    incr port_delays
+}
+set_dont_use $port_hold_cell
+puts "cts_repair: $port_delays input ports get a delay cell"
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -32,9 +32,13 @@ proc summary {file} {
 }
 summary $out/before.rpt
 
-# two rounds, since the rerouted nets of the first move the arrivals that the second balances
+# two rounds, since the rerouted nets of the first move the slack that the second repairs; the balanced groups of
+# the second came out up to 6 ps off once routed, which a third round mends
+source flow/clock_balance.tcl
 set delays 0
-foreach round {1 2} {
+foreach round {1 2 3} {
+    # a third round only where the second's routes left hold or setup failing
+    if {$round == 3 && [sta::worst_slack -min] >= 0 && [sta::worst_slack -max] >= 0} break
     # cells and connections before the round
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -55,113 +59,20 @@ foreach round {1 2} {
     }
 
     # clock balance on the extracted routes
-    # registers whose clock comes early by the extracted wires get a delay buffer: ahead of their leaf driver when
-    # its whole group is early, else on the early registers alone, in the size that brings them nearest the
-    # window without making them the latest
+    # the tree stage balances on the placement, so the first round trims what the routes moved; the second takes
+    # only groups that fell far behind, since a second balance with the first's window took the first round's
+    # groups, which came out late once routed, as the new latest register and delayed 521 more groups
     global_route -start_incremental
-    proc input_pin {inst} {
-        if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst findITerm CLK] }
-        return [$inst findITerm A]
-    }
-    proc arrival_range {pins} {
-        set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
-        list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
-    }
-    set groups [dict create]
-    foreach inst [$block getInsts] {
-        set pin_name [expr {[[$inst getMaster] isBlock] ? "clk" : "CLK"}]
-        set clock [$inst findITerm $pin_name]
-        if {$clock eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
-        set net [$clock getNet]
-        if {$net eq "NULL"} continue
-        set timer_pin [get_pins "[$inst getName]/$pin_name"]
-        if {[get_full_name [get_property $timer_pin clocks]] ne "clk"} continue
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { dict lappend groups [[$iterm getInst] getName] [list $clock $timer_pin] }
-        }
-    }
-    set latest 0.0
-    dict for {name sinks} $groups {
-        lassign [arrival_range [lmap sink $sinks { lindex $sink 1 }]] low high
-        set latest [expr {max($latest, $high)}]
-    }
-    set window_start [expr {$latest - $clock_balance_window}]
-    puts [format "eco: latest register clock %.1f ps, registers before %.1f ps are delayed" $latest $window_start]
-
-    dict for {name sinks} $groups {
-        set early [lmap sink $sinks {
-            if {[get_property [lindex $sink 1] arrival_max_rise] >= $window_start} continue
-            set sink
-        }]
-        if {![llength $early]} continue
-        set pins [lmap sink $early { lindex $sink 1 }]
-        lassign [arrival_range $pins] low high
-        set driver [$block findInst $name]
-        set buffer_name clock_delay_$delays
-        set buffer [odb::dbInst_create $block [$db findMaster [lindex $clock_delay_cells 0]] $buffer_name]
-        set net [odb::dbNet_create $block ${buffer_name}_net]
-        $net setSigType CLOCK
-        # ahead of the driver only if it drives nothing but this group, or an earlier delay would be counted twice
-        set output [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]
-        set loads [llength [lmap iterm [[[$driver findITerm $output] getNet] getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set iterm
-        }]]
-        if {[llength $early] == [llength $sinks] && $loads == [llength $sinks]} {
-            set moved [list [input_pin $driver]]
-            set location [$driver getLocation]
-        } else {
-            set moved [lmap sink $early { lindex $sink 0 }]
-            set location [[[lindex $moved 0] getInst] getLocation]
-        }
-        set parent [[lindex $moved 0] getNet]
-        foreach iterm $moved {
-            $iterm disconnect
-            $iterm connect $net
-        }
-        [$buffer findITerm A] connect $parent
-        [$buffer findITerm Y] connect $net
-        $buffer setLocation {*}$location
-        $buffer setPlacementStatus PLACED
-
-        # the least delay that reaches the window, else the most that stays no later than the latest
-        set choice {}
-        foreach cell $clock_delay_cells {
-            $buffer swapMaster [$db findMaster $cell]
-            lassign [arrival_range $pins] new_low new_high
-            if {$new_high > $latest - $clock_balance_guard} continue
-            set inside [expr {$new_low >= $window_start}]
-            if {$choice eq ""} {
-                set choice [list $cell $new_low $new_high $inside]
-                continue
-            }
-            lassign $choice - best_low - best_inside
-            if {($inside && (!$best_inside || $new_low < $best_low)) || (!$inside && !$best_inside && $new_low > $best_low)} {
-                set choice [list $cell $new_low $new_high $inside]
-            }
-        }
-        if {$choice eq ""} {
-            foreach iterm $moved {
-                $iterm disconnect
-                $iterm connect $parent
-            }
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $net
-            continue
-        }
-        lassign $choice cell new_low new_high
-        $buffer swapMaster [$db findMaster $cell]
-        $buffer setDoNotTouch 1
-        puts [format "eco: %d of %d registers under %s delayed by %s, %.1f-%.1f to %.1f-%.1f ps" [llength $early] \
-            [llength $sinks] $name $cell $low $high $new_low $new_high]
-        incr delays
+    if {$round < 3} {
+        set window [expr {$round == 1 ? $clock_balance_window : $clock_balance_window_outliers}]
+        incr delays [balance_clock clock_delay_${round} 0 $window]
     }
     puts "eco: round $round, $delays clock delay buffers in all"
 
     # repair round
     repair_design -slew_margin $slew_margin
     repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_hold $eco_hold_margin
     detailed_placement
 
     # wires of every net whose pins changed or moved

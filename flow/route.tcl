@@ -30,7 +30,7 @@ report_worst_slack -max
 report_worst_slack -min
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 
 # the repaired placement routed again from scratch, which clears what an incremental pass leaves over

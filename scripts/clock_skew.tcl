@@ -44,9 +44,10 @@ foreach corner $corners {
         incr failures
         continue
     }
-    set verdict [expr {$skew <= $clock_skew_limit ? "ok  " : "FAIL"}]
-    if {$skew > $clock_skew_limit} { incr failures }
-    puts [format "%s  %-7s skew %6.1f ps (limit %s), insertion delay %6.1f ps" $verdict $corner $skew $clock_skew_limit $latency]
+    set bound [expr {$corner eq "slow" ? min($clock_skew_limit, $clock_skew_goal) : $clock_skew_limit}]
+    set verdict [expr {$skew <= $bound ? "ok  " : "FAIL"}]
+    if {$skew > $bound} { incr failures }
+    puts [format "%s  %-7s skew %6.1f ps (bound %s), insertion delay %6.1f ps" $verdict $corner $skew $bound $latency]
 }
 
 # the tree alone, for reference

@@ -57,7 +57,7 @@ def trace(instances, drivers, aliases):
             elif master.startswith('INV') and pin == 'Y':
                 inversions += 1
                 net = pins['A']
-            elif master.startswith('BUF') and pin == 'Y':
+            elif master.startswith(('BUF', 'HB')) and pin == 'Y':
                 net = pins['A']
             else:
                 fail(f'chain {chain} passes through {master} {name}')
