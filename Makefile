@@ -76,11 +76,12 @@ check-floorplan: $(BUILD)/place/ptw.odb scripts/check_floorplan.tcl
 		|| { grep -E '^FAIL|^      ' $(BUILD)/place/check_floorplan.log | head -20; false; }
 	tail -1 $(BUILD)/place/check_floorplan.log
 
-check-placed: $(BUILD)/detail/ptw.odb scripts/check_floorplan.tcl
-	CHECK_DEF=$(BUILD)/detail/ptw.def CHECK_SETTINGS=flow/settings.tcl CHECK_PIN_ORDER=flow/pin_order CHECK_LEGAL=1 \
-		openroad -exit scripts/check_floorplan.tcl > $(BUILD)/detail/check_floorplan.log 2>&1 \
-		|| { grep -E '^FAIL|^      ' $(BUILD)/detail/check_floorplan.log | head -20; false; }
-	tail -1 $(BUILD)/detail/check_floorplan.log
+# the final layout, whose scan chains follow the order of the built tree
+check-placed: $(BUILD)/final/ptw.odb scripts/check_floorplan.tcl
+	CHECK_DEF=$(BUILD)/final/ptw.def CHECK_SETTINGS=flow/settings.tcl CHECK_PIN_ORDER=flow/pin_order CHECK_LEGAL=1 \
+		openroad -exit scripts/check_floorplan.tcl > $(BUILD)/final/check_floorplan.log 2>&1 \
+		|| { grep -E '^FAIL|^      ' $(BUILD)/final/check_floorplan.log | head -20; false; }
+	tail -1 $(BUILD)/final/check_floorplan.log
 
 EQUIVALENCE_DIR = $(realpath $(BUILD))/equivalence
 equivalence: $(BUILD)/place/ptw.odb

@@ -44,6 +44,8 @@ set used 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    # fill cells of the final layout take no part in utilization
+    if {[$master getType] eq "CORE_SPACER"} continue
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} { lappend macros $inst }
 }
