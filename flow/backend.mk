@@ -11,7 +11,7 @@ FINAL := $(BUILD)/final
 VIEWS := $(BUILD)/views
 SLVT_LIMIT := 0.35
 
-.PHONY: cts cts_repair route eco finish gds views model-compare macro-libs bumps clock-skew vt-mix hold-buffers check-cases-hold check-backend-cases backend clean-backend
+.PHONY: cts cts_repair route eco finish gds views model-compare macro-libs bumps clock-skew vt-mix hold-buffers check-cases-hold check-backend-cases routed-image backend clean-backend
 
 # SRAM Liberty without power
 macro-libs: $(POWER_FREE_LIBS)
@@ -155,6 +155,13 @@ model-compare: $(VIEWS)/ptw.gds scripts/model_compare.tcl
 		done; \
 	done
 	cat $(COMPARE)/slow.table $(COMPARE)/typical.table $(COMPARE)/fast.table
+
+# picture of the final layout for the README and the run records
+ROUTED_IMAGE ?= runs/ptw_routed.png
+routed-image: $(FINAL)/ptw.odb flow/image.tcl
+	IMAGE_DEF=$(abspath $(FINAL)/ptw.def) IMAGE_PNG=$(abspath $(FINAL)/ptw.png) QT_QPA_PLATFORM=offscreen \
+		openroad -exit flow/image.tcl > $(FINAL)/image.log 2>&1 || { tail -5 $(FINAL)/image.log; false; }
+	convert $(FINAL)/ptw.png -resize 1022x $(ROUTED_IMAGE)
 
 backend: finish gds bumps clock-skew vt-mix hold-buffers
 
