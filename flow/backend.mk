@@ -11,7 +11,7 @@ FINAL := $(BUILD)/final
 VIEWS := $(BUILD)/views
 SLVT_LIMIT := 0.35
 
-.PHONY: cts cts_repair route eco finish gds views model-compare macro-libs bumps clock-skew vt-mix hold-buffers check-cases-hold check-backend-cases routed-image backend clean-backend
+.PHONY: cts cts_repair route eco finish gds views model-compare macro-libs bumps clock-skew vt-mix hold-buffers check-cases-hold check-backend-cases routed-image install-compare backend clean-backend
 
 # SRAM Liberty without power
 macro-libs: $(POWER_FREE_LIBS)
@@ -155,6 +155,13 @@ model-compare: $(VIEWS)/ptw.gds scripts/model_compare.tcl
 		done; \
 	done
 	cat $(COMPARE)/slow.table $(COMPARE)/typical.table $(COMPARE)/fast.table
+
+# where the install buffer compare sits in the final layout, and its worst setup path at SS
+install-compare: $(FINAL)/ptw.odb scripts/install_compare.tcl
+	COMPARE_DB=$(FINAL)/ptw.odb COMPARE_SPEF=$(FINAL)/ptw.spef COMPARE_SDC=constraints/func.sdc \
+		$(call check_script,scripts/install_compare.tcl,$(FINAL)/install_compare.log) \
+		|| { grep -E '^FAIL|rror' $(FINAL)/install_compare.log; false; }
+	grep -E '^(install|L2|compare|worst)' $(FINAL)/install_compare.log
 
 # picture of the final layout for the README and the run records
 ROUTED_IMAGE ?= runs/ptw_routed.png
