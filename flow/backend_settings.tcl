@@ -36,9 +36,9 @@ set scan_order_delta 3
 # timing repair
 # before the routed repair hold is mended only where it fails, with no padding of ends that meet it
 set hold_margin -1
-# setup is repaired to 90 ps, since release 1.2 keeps 100 ps at SS by sign-off, which read 18 ps better than the flow
-# on release 1.0
-set setup_margin 90
+# setup is repaired to 110 ps, since release 1.2 keeps 100 ps at SS by sign-off, which read 18 ps better than the
+# flow on release 1.0 but only 10 ps better on a trial of 1.2 (a repair to 90 ps left +102 ps in sign-off)
+set setup_margin 110
 # an input port whose capture registers miss hold by more than port_hold_miss (ps) after the tree gets this delay
 # cell, 35 to 49 ps at FF and 54 to 95 ps at SS, where its paths keep port_hold_setup (ps) of setup
 set port_hold_cell HB4xp67_ASAP7_75t_L

@@ -28,6 +28,44 @@ proc overflow {report} {
     return $count
 }
 
+# setup repair that leaves the scan enable's nets and buffers alone
+# they carry a constant in the functional setting that the repairs time, so setup repair took buffers out of
+# them and downsized their drivers (a BUFx2 ended under ten test enable buffers, 0.39 ns of slew at SS in
+# sign-off against 0.32); repair_design still mends their slew and load, as they are kept only for this call
+proc scan_enable_tree {} {
+    set block [ord::get_db_block]
+    set objects {}
+    set queue [list [[$block findBTerm scan_en] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        lappend objects $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            lappend objects $inst
+            foreach oterm [$inst getITerms] {
+                if {[$oterm isOutputSignal] && [$oterm getNet] ne "NULL"} { lappend queue [$oterm getNet] }
+            }
+        }
+    }
+    return $objects
+}
+proc repair_setup {margin} {
+    set kept {}
+    foreach object [scan_enable_tree] {
+        if {![$object isDoNotTouch]} {
+            $object setDoNotTouch 1
+            lappend kept $object
+        }
+    }
+    puts "repair_setup: [llength $kept] scan enable nets and buffers kept"
+    repair_timing -setup -setup_margin $margin
+    foreach object $kept {
+        $object setDoNotTouch 0
+    }
+}
+
 # hold repair with the delay cells, which are barred again afterwards; the repair call itself is a tool hook
 source $::env(HOLD_REPAIR_HOOK)
 proc repair_hold {margin} {

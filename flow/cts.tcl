@@ -115,6 +115,19 @@ dict for {name pins} $enable_nets {
     }
 }
 puts "cts: $enable_buffers test enable buffers"
+# the buffer that drives a group's enable buffers stays as it is: the repairs, which time the functional setting
+# where the enable is constant, downsized two from BUFx12f to BUFx2 under ten enable buffers each (0.44 ns of
+# slew at SS in sign-off, against 0.32)
+set enable_drivers 0
+dict for {name pins} $enable_nets {
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            [$iterm getInst] setDoNotTouch 1
+            incr enable_drivers
+        }
+    }
+}
+puts "cts: $enable_drivers enable buffer drivers kept from repair"
 detailed_placement
 
 # register tree

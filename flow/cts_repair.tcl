@@ -5,6 +5,10 @@ read_db $::env(STAGE_IN)
 # port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+# the reset bypass on (test_mode at 1, as in shift mode): test_mode feeds only that bypass, whose OR keeps every
+# functional path of the synchronized reset and adds the shift mode's paths from rst_n, which the functional
+# setting hides (rst_n to snp_ready missed by 93 ps at SS in shift mode where the flow timed func alone)
+set_case_analysis 1 [get_ports test_mode]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -16,7 +20,7 @@ report_worst_slack -min
 
 # setup at the slow corner, then hold at the fast one
 repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 
 # port inputs
 # an input's minimum delay counts from a reference register with the early derate on its clock and the late

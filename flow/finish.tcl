@@ -4,6 +4,10 @@ read_db $::env(STAGE_IN)
 
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+# the reset bypass on (test_mode at 1, as in shift mode): test_mode feeds only that bypass, whose OR keeps every
+# functional path of the synchronized reset and adds the shift mode's paths from rst_n, which the functional
+# setting hides (rst_n to snp_ready missed by 93 ps at SS in shift mode where the flow timed func alone)
+set_case_analysis 1 [get_ports test_mode]
 source $platform/setRC.tcl
 foreach {layer resistance} $mesh_layer_rc {
     set_layer_rc -layer $layer -resistance $resistance

@@ -4,6 +4,10 @@ read_db $::env(STAGE_IN)
 
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+# the reset bypass on (test_mode at 1, as in shift mode): test_mode feeds only that bypass, whose OR keeps every
+# functional path of the synchronized reset and adds the shift mode's paths from rst_n, which the functional
+# setting hides (rst_n to snp_ready missed by 93 ps at SS in shift mode where the flow timed func alone)
+set_case_analysis 1 [get_ports test_mode]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 foreach {layer resistance} $mesh_layer_rc {
@@ -29,7 +33,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 repair_hold $hold_margin
 detailed_placement
 
