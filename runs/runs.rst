@@ -316,3 +316,111 @@ area from the flow's report. A record of each run follows the table.
      -
      - 0
      - 851 cells added, 147 removed
+   * - `recovery-base <recovery.rst>`_
+     - ``1d4a857``
+     - GDS, the release 1.1 flow on the folded RTL
+     - +122.2
+     - 0
+     - +10.1
+     - 0
+     - not read
+     - 20,611 final
+   * - `recovery-r1 <recovery.rst>`_
+     - flow variant on ``1d4a857``
+     - GDS
+     - +139.6
+     - 0
+     - +9.2
+     - 0
+     - not read
+     - 20,251 final
+   * - `recovery-r2 <recovery.rst>`_
+     - flow variant on ``1d4a857``
+     - GDS
+     - +112.9
+     - 0
+     - +8.8
+     - 0
+     - not read
+     - 20,191 final
+   * - `recovery-r3 <recovery.rst>`_
+     - flow variant on ``1d4a857``
+     - GDS
+     - +77.7
+     - 0
+     - +8.6
+     - 0
+     - not read
+     - 20,196 final
+   * - `recovery-r4 <recovery.rst>`_
+     - flow variant on ``1d4a857``
+     - GDS
+     - +65.7
+     - 0
+     - +8.7
+     - 0
+     - not read
+     - 20,085 final
+   * - `recovery-r5 <recovery.rst>`_
+     - flow variant on ``1d4a857``
+     - GDS
+     - +141.8
+     - 0
+     - -6.5
+     - 0
+     - not read
+     - 20,067 final
+   * - `recovery-r6 <recovery.rst>`_
+     - ``2b81574``
+     - GDS
+     - +139.8
+     - 0
+     - +3.1
+     - 0
+     - not read
+     - 20,102 final
+   * - `release-1.2a <recovery.rst>`_
+     - ``ffce32e``
+     - GDS, views, a whole sign-off run and every own check; SIGNOFF FAIL on slack (shift) and electrical
+     - +157.5 func, -92.7 shift (sign-off)
+     - 0
+     - +1.7 (sign-off)
+     - 0
+     - 0
+     - 20,102 final
+   * - `recovery-s2 <recovery.rst>`_
+     - flow variant on ``ffce32e``
+     - GDS, sign-off electrical and slack
+     - +110.2
+     - 0
+     - +3.1
+     - 0
+     - not read
+     - not read
+   * - `recovery-s3 <recovery.rst>`_
+     - flow variant on ``ffce32e``
+     - GDS, sign-off electrical and slack
+     - +86.8
+     - 0
+     - +3.2
+     - 0
+     - not read
+     - not read
+   * - `recovery-s4 <recovery.rst>`_
+     - ``a9450d9``
+     - GDS, sign-off electrical and slack
+     - +99.6 (sign-off +152.3 func, +89.4 shift)
+     - 0
+     - +1.6 (sign-off +1.5)
+     - 0
+     - 0
+     - 20,062 final
+   * - `release-1.2 <recovery.rst>`_
+     - ``a9450d9``
+     - GDS, views, a whole sign-off run and every own check; SIGNOFF PASS
+     - +99.6 (sign-off +152.3 func, +89.4 shift)
+     - 0
+     - +1.6 (sign-off +1.5)
+     - 0
+     - 0
+     - 20,062 final

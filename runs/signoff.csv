@@ -4,24 +4,24 @@ ptw,bench_lines_per_kcycle,953
 ptw,bench_misses_per_kcycle,952
 ptw,bench_replies_per_kcycle,952
 ptw,bench_virus_end_ns,6289
-ptw,bench_virus_line_rate,0.802
-ptw,bench_virus_miss_rate,0.671
+ptw,bench_virus_line_rate,0.792
+ptw,bench_virus_miss_rate,0.685
 ptw,bench_virus_snoop_rate,1
 ptw,bench_virus_start_ns,1585
 ptw,bench_virus_toggle,0.5
-ptw,cell_area_um2,10977.4
+ptw,cell_area_um2,10580.9
 ptw,core_area_um2,34390.1
 ptw,die_area_um2,35283.6
-ptw,excepted_endpoints,7922
+ptw,excepted_endpoints,7972
 ptw,exceptions,10
-ptw,hold_slack_ns,0.009405
+ptw,hold_slack_ns,0.001526
 ptw,max_delays_ns,1.176
 ptw,period_ns,1.176
-ptw,power_mw,46.1596
-ptw,setup_slack_ns,0.022918
-ptw,synth_cells,59132
-ptw,timed_endpoints,55036
-ptw,wire_length_um,764602
+ptw,power_mw,44.9032
+ptw,setup_slack_ns,0.08937
+ptw,synth_cells,59396
+ptw,timed_endpoints,55082
+ptw,wire_length_um,783633
 ptw-eco1,bench_cycles,5546
 ptw-eco1,bench_lines_per_kcycle,953
 ptw-eco1,bench_misses_per_kcycle,952
