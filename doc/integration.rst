@@ -24,26 +24,29 @@ no released cell moved. Its views were built by its ECO layout stage in the
 same way as release 1.0's, and the abstract check passes on them. Each of the
 two releases is rebuilt from its own commit with ``make signoff``.
 
-Release 1.2 is built by the mainline flow from the mainline RTL, which holds
-the install wait, and its whole layout is made again from that RTL with the
-revisions of the Loure-PTW hold, area and power recovery plan. Its figures will
-be given by its release run. Until that run, the figures in this document
-are release 1.0's from the closing run, except where this section gives
-release 1.1's from the third release run of the run record "ECO 1: install
-wait". The limits that remain are listed in Known limits.
+Release 1.2 (commit ``a9450d9``) is release 1.1's function built from the
+mainline RTL, which holds the install wait, with its whole layout made again
+by the mainline flow under the Loure-PTW hold, area and power recovery plan.
+Its outline, pins, pin order, macro places, power grid, bumps and port budgets
+are those of releases 1.0 and 1.1; its cells, clock tree, scan order and
+routes are new. Its release run, one ``make signoff`` on a clean clone of that
+commit, gave SIGNOFF PASS with 28 checks passed and every scripted check
+passing (run record "Hold, area and power recovery", section Release run).
+The figures in this document are release 1.2's from that run unless a
+sentence names another run.
 
-- Release 1.1's layout is proved equal to its RTL and gave SIGNOFF PASS with
-  every own check. 182 released cells on data paths carry the SLVT cell of the
-  same footprint, and pins and places are those of release 1.0.
+Release 1.1's own figures, from the third release run of the run record
+"ECO 1: install wait", for a chip that still takes that release:
+
+- Its layout is proved equal to its RTL and gave SIGNOFF PASS with every own
+  check. 182 released cells on data paths carry the SLVT cell of the same
+  footprint, and pins and places are those of release 1.0.
 - Clock skew of the ECO layout with derates: 75.9, 55.6 and 47.9 ps at SS,
-  TT and FF, with 298 ps of insertion delay at SS. The 27 new registers hang
-  on existing clock leaf nets.
-- Scan: 12,899 flip-flops. Chain 3 has 856 (as shifted in), chain 7 has 855
-  (inverted), chain 8 has 874 (as shifted in), and the others are unchanged.
-  The chains load in 874 shift cycles.
+  TT and FF, with 298 ps of insertion delay at SS.
+- Scan: 12,899 flip-flops; chain 8 has 874 and the chains load in 874 shift
+  cycles.
 - Worst hold inside the block: +9.2 ps at FF, +14.4 ps at TT and +19.8 ps at
-  SS. The comparison of the ECO layout's timing models with its routed block
-  passed at every corner.
+  SS.
 
 Clocks
 ======
@@ -67,9 +70,9 @@ Clocks
 
 The block builds its own ``clk`` tree from the north pin, with a skew target of
 80 ps inside the block. Over every register and SRAM clock pin, the project's
-own check reads 70.8, 51.1 and 41.5 ps of skew at SS, TT and FF with the 5%
-derates in the closing run, and 45.3 ps at SS without derates, at an insertion
-delay of 277 ps. The Liberty views count port timing from the clock pins, so
+own check reads 65.8, 50.2 and 44.0 ps of skew at SS, TT and FF with the 5%
+derates in the release run of 1.2, and 40.3 ps at SS without derates, at an
+insertion delay of 275 ps. The Liberty views count port timing from the clock pins, so
 the insertion delay of the block's tree is part of each arc, and they carry the
 tree itself as minimum and maximum clock tree path arcs on ``clk``.
 The two clocks may be stopped independently, but a reset needs its clock
@@ -77,7 +80,8 @@ running (see Resets).
 
 The table gives the ``clk`` arrival at the block's register clock pins (rising
 edge) and the worst hold slack between the block's own registers, at each
-corner, from the closing run (``make model-compare`` on its routed layout).
+corner, from the release run of 1.2 (``make model-compare`` on its routed
+layout).
 Arrivals count from the pin driven by BUFx2_ASAP7_75t_L, as the constraints
 assume. The reference arrival is that of the register from which the port
 budgets count, early to late.
@@ -93,32 +97,35 @@ budgets count, early to late.
      - reference arrival (ps)
      - worst hold inside (ps)
    * - SS
-     - 220.4 to 284.6
-     - 232.0 to 271.0
-     - 233.3 to 272.4
-     - 230.0 to 268.2
-     - +27.0
+     - 223.0 to 288.8
+     - 234.7 to 275.0
+     - 236.0 to 276.4
+     - 232.0 to 270.9
+     - +15.8
    * - TT
-     - 164.7 to 211.9
-     - 173.4 to 201.8
-     - 175.0 to 203.5
-     - 170.8 to 200.3
-     - +16.5
+     - 165.9 to 213.3
+     - 174.7 to 203.1
+     - 176.3 to 204.9
+     - 171.9 to 199.5
+     - +7.7
    * - FF
-     - 131.9 to 170.8
-     - 138.8 to 162.6
-     - 140.4 to 164.3
-     - 139.2 to 160.8
-     - +9.8
+     - 131.5 to 171.8
+     - 138.5 to 163.6
+     - 140.0 to 165.2
+     - 137.7 to 159.8
+     - +3.2
 
 The chip's tree should clock the registers that face the south ports at the
 block's ``clk`` pin arrival plus the reference arrival, so that each port keeps
 the budget given in Port budgets. The models' clock tree path arcs carry no
-derate and arrive 1.3 to 1.7 ps later than the flat block without derates. The
-worst hold inside the block lies on a scan input, between two walker
-flip-flops at SS and TT and between two flip-flops of the ARID generation at
-FF. It is the margin that the block keeps for a slower clock edge at its pin
-and for flat timing at the chip, and it must stay positive there.
+derate and arrive 1.3 to 1.8 ps later than the flat block without derates. The
+worst hold inside the block lies on a scan input between two walker
+flip-flops at every corner. It is the margin that the block keeps for a
+slower clock edge at its pin and for flat timing at the chip, and it must stay
+positive there. Release 1.2 repairs hold to what the paths need and no
+further, so this margin is +3.2 ps at FF, against +9.8 ps in release 1.0: a
+chip that reads the block flat a few ps worse than alone repairs the rest at
+the top.
 ``make model-compare`` writes these figures again for any routed layout.
 
 Resets
@@ -305,8 +312,10 @@ needed. Both clocks shift at 10 ns. ``scan_en`` is 1 while shifting and is the
 test enable of the clock gates. ``test_mode`` is held at 1 through scan test and
 hands both resets straight to the tester, bypassing the synchronizers, whose
 flip-flops are not on a chain. ASAP7's scan flip-flop has only an inverted
-output, so a chain may invert its data. Chain lengths come from the layout. In
-the final netlist of the closing run they are:
+output, so a chain may invert its data. The layout orders the core chains again
+after the clock tree, by clock leaf and place, so that a chain rarely hops into
+a leaf clocked later. Chain lengths come from the layout. In the final netlist
+of the release run of 1.2 they are:
 
 .. list-table::
    :header-rows: 1
@@ -315,17 +324,17 @@ the final netlist of the closing run they are:
    * - chains
      - flip-flops each
      - data at ``scan_out``
-   * - 0 to 2, 4 to 6, 8 to 10, 12, 13
-     - 852
+   * - 0 to 13
+     - 854
      - as shifted in
-   * - 3, 7, 11, 14
-     - 853
+   * - 14
+     - 855
      - inverted
    * - 15 (``pclk``)
      - 88
      - as shifted in
 
-The 12,872 scan flip-flops load in 853 shift cycles.
+The 12,899 scan flip-flops load in 855 shift cycles.
 
 Power and bumps
 ===============
@@ -375,7 +384,7 @@ chip's and comes on top. The SRAM power used for the analysis is the
 specification's (20.0 mW in all at 850 MHz with an access on every cycle), not
 the macro models' own, and is listed in Loure-PTW specification, section Power.
 
-The sign-off command read the figures below in the closing run, at the
+The sign-off command read the figures below in the release run of 1.2, at the
 typical corner over the virus run's activity, with VDD at 0.70 V. They rest on
 typical-only SRAM views and the specification's SRAM power, so they are
 estimates.
@@ -387,18 +396,18 @@ estimates.
    * - figure
      - value
    * - power
-     - 46.2 mW, of which 20.0 mW SRAM and 5.7 mW clock
+     - 44.9 mW, of which 20.0 mW SRAM and 5.4 mW clock
    * - static drop, VDD
-     - 1.66% (11.65 mV), against 2.4%
+     - 1.59% (11.10 mV), against 2.4%
    * - static drop, VSS
-     - 1.45% (10.17 mV), against 2.4%
+     - 1.25% (8.76 mV), against 2.4%
 
-The drop map of each rail, drawn to the limit, comes from the closing run's
+The drop map of each rail, drawn to the limit, comes from the release run's
 voltage table (``make ir-maps`` after a whole sign-off run) and is kept with
 the run records as ``ir_VDD.png`` and ``ir_VSS.png``. The highest drop of both
-rails lies within 25 um of the south edge in the east half, over the R data
+rails lies 25 to 50 um from the south edge in the east half, over the R data
 path, at x = 250 to 275 um for VDD and x = 200 to 225 um for VSS. The worst
-regions are listed in the run record "Power virus drop".
+regions of release 1.0 are listed in the run record "Power virus drop".
 
 Hand-off views
 ==============
@@ -473,13 +482,14 @@ Timing models
 ``make model-compare`` times each corner's Liberty model in a wrapper with the
 block's ports and interface constraints against the routed block read flat,
 and prints the worst setup and hold slack of every interface at SS, TT and FF.
-In the closing run, inputs agree within 1.8 ps at every corner. Outputs read
-3.8 to 15.9 ps less slack through the models. The flat block takes a clock
-reconvergence credit of 5.2 to 13.7 ps on these paths, which a model cannot
-take, so the models err on the safe side there. Without that credit, every
-output agrees within 2.3 ps. Reset release, timed as the synchronizers'
-recovery checks, agrees within 1.5 ps. The one-period bound on the resets reads
-245 to 404 ps more slack through the models, because through a model it drops
+In the release run of 1.2, inputs agree within 1.8 ps at every corner. Outputs
+read 3.9 to 23.4 ps less slack through the models. In the closing run of
+release 1.0, where outputs read 3.8 to 15.9 ps less, the flat block took a
+clock reconvergence credit of 5.2 to 13.7 ps on these paths, which a model
+cannot take, so the models err on the safe side there; without that credit,
+every output agreed within 2.3 ps. Reset release, timed as the
+synchronizers' recovery checks, agrees within 1.5 ps. The one-period bound on
+the resets reads 276 to 452 ps more slack through the models, because through a model it drops
 the wrapper's clock latency, so it is checked on the block alone (see
 Resets).
 
@@ -496,8 +506,10 @@ Known limits
 - The workload run reaches 952 misses, 953 lines and 952 replies per 1,000
   cycles, just above the 950 target.
 - The clock balance of the repair round sets its window from a measured ratio
-  of early to late arrivals at SS, so the project's skew check keeps about
-  9 ps of margin (70.8 ps against 80 ps in the closing run).
+  of early to late arrivals at SS, so the project's skew check keeps
+  14 ps of margin (65.8 ps against 80 ps in the release run of 1.2).
+- Hold keeps +1.5 ps at FF at sign-off (the data SRAMs' write data) and
+  +3.2 ps between the block's own registers (see Clocks).
 - SRAM timing and power rest on typical-only views, so the SS and FF models,
   the power and the drop are estimates at every path through a macro.
 - A lookup of a line that waits in the install buffer parks until that

@@ -168,3 +168,30 @@ measured on the release run of 1.2.
 Every limit of the specification is unchanged: throughput, the virus's
 bounds, static IR drop, the SLVT share, the outline, the routing layers and
 both modes.
+
+Revisions
+=========
+
+The trial runs and the first release run changed the fixes as follows; the
+run record "Hold, area and power recovery" gives the figures of each.
+
+- Input ports whose registers miss hold by over 10 ps after the tree get one
+  HB4xp67 after the port's buffer, where the repair had chained small delay
+  cells at each register.
+- The hold repair stops at its margin (it pads no end past it and leaves ends
+  that meet it), and takes all four delay cells; barring the two small ones
+  cost setup at the tag SRAM.
+- The SRAM clock pins are clocked 12 ps after the earliest register; with
+  4 ps, the trial that repaired to the margin ended with hold at -6.5 ps and
+  skew at 80.9 ps.
+- The balance on extracted wires runs a second round on outliers alone, and a
+  third only where hold or setup still fail; a second full round cascaded.
+- The repair stages time with the reset bypass on (``test_mode`` at 1), so
+  that the shift mode's paths from ``rst_n`` are repaired; the first release
+  run missed one of them by 93 ps.
+- The scan enable's nets and buffers are kept from setup repair, and the
+  drivers of the test enable buffers from every repair, since the repairs see
+  no path on that constant net; in the first release run two such drivers
+  had been sized down to BUFx2 and broke the slew limit.
+- Setup is repaired to 110 ps, against 90 ps before, since the sign-off slack
+  read only 10 ps better than the flow's on a trial of 1.2.
