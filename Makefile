@@ -6,7 +6,7 @@ WALKERS_CANDIDATES ?= 24 28 32 36 40 44 48
 RTL_DIR ?= rtl
 RTL ?= $(sort $(wildcard $(RTL_DIR)/*.v))
 BUILD ?= build
-SDC := constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
+SDC := constraints/grade.sdc constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
 SETTINGS := flow/settings.tcl flow/libs.tcl flow/rc.tcl
 
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -92,7 +92,9 @@ equivalence: $(BUILD)/place/ptw.odb
 	$(call equivalence,$(EQUIVALENCE_DIR),$(CELL_LIBS) $(MACRO_LIBS))
 	tail -3 $(BUILD)/equivalence/log
 
+# both grades' constraints on the placed layout, each in its own folder
 early: $(BUILD)/place/ptw.odb macro-libs
+	signoff run signoff/ptw_1000.toml -D build=$(BUILD) --early $(BUILD)/place/ptw.def
 	signoff run signoff/ptw.toml -D build=$(BUILD) --early $(BUILD)/place/ptw.def
 
 # own check on bad inputs: each must fail
@@ -115,14 +117,14 @@ signoff-bumps: $(BUILD)/final/bumps.toml
 	{ echo "# bump feed points for the drop analysis, written by make signoff-bumps (flow/bumps.tcl) from the final layout"; echo "[power]"; cat $<; } > signoff/bumps.toml
 
 # drop map of each rail from a whole sign-off run, at the typical supply, scaled to the limit
-SIGNOFF_OUT ?= $(BUILD)/signoff/ptw
+SIGNOFF_OUT ?= $(BUILD)/signoff/ptw_1000
 IR_MAP_PREFIX ?= runs/ir
 ir-maps:
 	for net in VDD VSS; do python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir/$$net.voltage.csv $$net 0.70 2.4 $(IR_MAP_PREFIX)_$$net.png || exit 1; done
 
 # the testbench on the RTL, as the sign-off command runs it
 bench:
-	signoff run signoff/ptw.toml --only design,bench --out $(BUILD)/signoff/bench
+	signoff run signoff/ptw_1000.toml --only design,bench --out $(BUILD)/signoff/bench
 
 # the checks of every landing
 ci:

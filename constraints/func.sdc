@@ -1,7 +1,8 @@
 set_units -time ps -capacitance fF
+source constraints/grade.sdc
 
 # clocks
-create_clock -name clk -period 1176 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -16,6 +17,6 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # scan ports carry nothing in functional mode, so half the core period keeps them timed without binding
-set test_budget 588
+set test_budget [expr {$core_period / 2}]
 
 source constraints/interfaces.sdc

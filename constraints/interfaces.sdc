@@ -68,15 +68,17 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[15]}]
 set_output_delay {*}$apb -max $test_budget [get_ports {scan_out[15]}]
 
 # resets
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$apb 0 [get_ports presetn]
+# an asynchronous reset has no launching register, so its delay counts from the pin and not from the mean
+# clock arrival, which would add the tree's insertion delay (275 ps at SS) to a bound that ignores clock latency
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 # rst_n and presetn assert asynchronously and are released through the reset synchronizers, so their paths get a one-period bound and no hold check
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # clock domain crossings
 # the register handshake, its held data and the core reset status cross through two-flop synchronizers, so each crossing gets a one-period bound and no hold check
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -1,4 +1,5 @@
 set_units -time ps -capacitance fF
+source constraints/grade.sdc
 
 # clocks
 create_clock -name clk -period 10000 [get_ports clk]

@@ -6,7 +6,9 @@ log_dir=build/ci
 source scripts/steps.sh
 
 # function: lock, design, bench, coverage and mutants by the sign-off command
-step function signoff run signoff/ptw.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+step function signoff run signoff/ptw_1000.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+# the 850 MHz grade's configuration and design file
+step design-850 signoff run signoff/ptw.toml --only lock,design --out build/signoff/ci_design_850
 
 # four-state simulation of the RTL
 step four-state make four-state

@@ -122,9 +122,10 @@ if {$side eq "block"} {
     }
     close $stream
     set_units -time ps -capacitance fF
-    create_clock -name clk -period 1176
+    source constraints/grade.sdc
+    create_clock -name clk -period $core_period
     create_clock -name pclk -period 10000
-    create_clock -name clk_pin -period 1176 [get_ports clk]
+    create_clock -name clk_pin -period $core_period [get_ports clk]
     create_clock -name pclk_pin -period 10000 [get_ports pclk]
     set_propagated_clock [get_clocks {clk_pin pclk_pin}]
     foreach clock {clk pclk} {
@@ -136,7 +137,7 @@ if {$side eq "block"} {
     set_clock_uncertainty -hold 8 [all_clocks]
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
-    set test_budget 588
+    set test_budget [expr {$core_period / 2}]
     source constraints/interfaces.sdc
     set_timing_derate -early 0.95 -cell_delay
     set_timing_derate -late 1.05 -cell_delay

@@ -10,8 +10,9 @@ step layout make finish gds bumps
 step views make views
 step macro-libs make macro-libs
 
-# the sign-off command, every check
-step signoff signoff run signoff/ptw.toml --out build/signoff/ptw --record
+# the sign-off command, every check, for each grade on the one layout
+step signoff-1000 signoff run signoff/ptw_1000.toml --out build/signoff/ptw_1000 --record
+step signoff-850 signoff run signoff/ptw.toml --out build/signoff/ptw --record
 step ir-maps make ir-maps
 
 # own checks on the final layout and the RTL

@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
@@ -42,8 +34,8 @@ to_ns = "virus_end_ns"
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.588]
-output_ns = [0.0, 0.588]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = ["miss_*", "rsp_*"]

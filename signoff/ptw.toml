@@ -10,15 +10,13 @@ synth = "$build/synth/ptw.v"
 def = "$build/final/ptw.def"
 gds = "$build/final/ptw.gds"
 
-# release 1.2 goals, from the hold, area and power recovery plan
-[[goal]]
-figure = "cell_area_um2"
-max = 10700
+# the 850 MHz grade's core period, on the layout built for 1,000 MHz
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1176" }
 
-[[goal]]
-figure = "power_mw"
-max = 45.6
-
-[[goal]]
-figure = "setup_slack_func_SS_ns"
-min = 0.100
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "1176" }
