@@ -10,7 +10,8 @@ R1 to R10 and m1 to m7 come from the first check, C1 to C5 from a second
 check of the fixed plan, A1 to A21 from the same check of later changes to
 the architecture, and E1 to E10 from the check of the plan of ECO 1 (release
 1.1), in which the reviewer had only the requirements, the specification and
-that plan. The install wait of ECO 1 is part of the mainline RTL and testbench
+that plan, and G1 to G6 from the check of the Loure-PTW 1,000 MHz grade plan
+against its budgets. The install wait of ECO 1 is part of the mainline RTL and testbench
 from release 1.2, and E1 to E10 are covered there, except E9, which concerns
 only the ECO layout of release 1.1. The cover names the testbench run
 (``+test=<name>``), the protocol model (``make model``), the project's own
@@ -502,3 +503,49 @@ fix, or states that nothing covers it yet.
        compared in full. The specification's Lookup table now says that the
        root reload ends its lookup.
      - ``+test=snoop``, ``+test=abort``
+   * - G1
+     - At 1.000 ns the bound on ``rst_n`` leaves 360 ps to ``snp_ready``
+       (640 ps of output delay), and the input delay, counted from the mean
+       clock arrival, adds the tree's 275 ps of insertion delay to the
+       171 ps path through the reset bypass: -79 ps in shift mode at SS on
+       the release 1.2 layout.
+     - serious
+     - The resets' input delays count from the pin, since an asynchronous
+       input has no launching register and the bound ignores clock latency.
+       The path then keeps +189 ps.
+     - sign-off slack, shift mode, both configurations
+   * - G2
+     - ``m_axi_arready`` and ``rsp_ready`` are load enables by the
+       specification and reach the walkers' state and the reply unit within
+       the cycle; at 1.000 ns their internal budget falls from 671 and 551 ps
+       to 495 and 375 ps, and the release 1.2 layout misses by 24.9 and
+       8.7 ps.
+     - serious
+     - Repaired in the layout at the new period; registering the readies
+       would break the one-transfer-per-cycle rule of the sending ports (R10).
+     - sign-off slack, functional mode at SS
+   * - G3
+     - The SRAM read paths carry the 10% derate of the typical-only views,
+       about 30 ps on a 300 ps clock-to-output; the miss buffer into the
+       reply hold registers keeps +13.7 ps at 1.000 ns.
+     - minor
+     - None needed; the derate stays, and those figures are estimates.
+     - sign-off slack, functional mode at SS
+   * - G4
+     - The bound on the crossings falls to 1.000 ns; the held APB data reach
+       the core's read data registers in about 0.83 ns.
+     - no fault
+     - None needed (+171.4 ps).
+     - sign-off slack, ``path delay`` group
+   * - G5
+     - Power and SRAM power rise by 1000/850, so the drop of release 1.2
+       (1.59% and 1.25%) becomes about 1.87% and 1.47%.
+     - no fault
+     - None needed; the grid and bumps stay.
+     - sign-off ir, configuration ``ptw_1000``
+   * - G6
+     - Release 1.2 keeps +1.5 ps of hold at FF, under the grade's +3 ps,
+       because the flow's reading on its own extraction was 1.5 ps kinder.
+     - minor
+     - The hold repair on extracted wires aims at 6 ps.
+     - sign-off goal ``hold_slack_ns``
