@@ -11,7 +11,7 @@ FINAL := $(BUILD)/final
 VIEWS := $(BUILD)/views
 SLVT_LIMIT := 0.35
 
-.PHONY: cts cts_repair route eco finish gds views model-compare macro-libs bumps clock-skew vt-mix hold-buffers check-cases-hold check-backend-cases routed-image install-compare backend clean-backend
+.PHONY: cts cts_repair route eco finish gds views timing-classes model-compare macro-libs bumps clock-skew vt-mix hold-buffers check-cases-hold check-backend-cases routed-image install-compare backend clean-backend
 
 # SRAM Liberty without power
 macro-libs: $(POWER_FREE_LIBS)
@@ -162,6 +162,21 @@ install-compare: $(FINAL)/ptw.odb scripts/install_compare.tcl
 		$(call check_script,scripts/install_compare.tcl,$(FINAL)/install_compare.log) \
 		|| { grep -E '^FAIL|rror' $(FINAL)/install_compare.log; false; }
 	grep -E '^(install|L2|compare|worst)' $(FINAL)/install_compare.log
+
+# failing ends of a routed layout by class, setup at SS and hold at FF in functional mode, with the flow's
+# parasitics unless a sign-off run's are named (CLASSES_PARASITICS=build/signoff/ptw_1000/parasitics)
+CLASSES_DB ?= $(FINAL)/ptw.odb
+CLASSES_PARASITICS ?=
+CLASSES_SLACK ?= 0
+timing-classes: $(CLASSES_DB) scripts/timing_classes.tcl $(POWER_FREE_LIBS)
+	for run in setup:SS hold:FF; do \
+		check=$${run%:*}; corner=$${run#*:}; \
+		spef=$(if $(CLASSES_PARASITICS),$(CLASSES_PARASITICS)/$$corner.spef,$(FINAL)/ptw.spef); \
+		CLASSES_CHECK=$$check CLASSES_CORNER=$$corner CLASSES_SLACK=$(CLASSES_SLACK) CLASSES_DB=$(CLASSES_DB) \
+			CLASSES_SPEF=$$spef CLASSES_SDC=constraints/func.sdc CLASSES_MACROS=$(BUILD)/macros \
+			$(call check_script,scripts/timing_classes.tcl,$(FINAL)/classes_$$check.log) || { tail -3 $(FINAL)/classes_$$check.log; exit 1; }; \
+		grep -E '^(setup|hold|class)' $(FINAL)/classes_$$check.log; \
+	done
 
 # picture of the final layout for the README and the run records
 ROUTED_IMAGE ?= runs/ptw_routed.png

@@ -5,7 +5,11 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_max_skew 40
 set clock_max_slew 50
 set clock_skew_limit 80
-# release 1.2 goal at the slow corner, with derates
+# leaf clusters of up to 30 registers within 60 um; left to the tree builder, the placement of release 1.3 got
+# clusters of 13 to 16 and 715 leaf buffers against 441 in release 1.2, 1.1 mW more clock power at 1,000 MHz
+set clock_cluster_size 30
+set clock_cluster_span 60
+# goal of releases 1.2 and 1.3 at the slow corner, with derates
 set clock_skew_goal 72
 # clock gate copies: each drives at most this many registers within a square of this side (um)
 set clock_gate_cell ICGx4_ASAP7_75t_L
@@ -36,9 +40,9 @@ set scan_order_delta 3
 # timing repair
 # before the routed repair hold is mended only where it fails, with no padding of ends that meet it
 set hold_margin -1
-# setup is repaired to 110 ps, since release 1.2 keeps 100 ps at SS by sign-off, which read 18 ps better than the
-# flow on release 1.0 but only 10 ps better on a trial of 1.2 (a repair to 90 ps left +102 ps in sign-off)
-set setup_margin 110
+# setup is repaired to 25 ps at 1.000 ns for the grade's goal of 10 ps at SS by sign-off, which read 10 to 18 ps
+# better than the flow on releases 1.0 to 1.2; the last repair round ends above the margin (+62.6 ps on trial r1)
+set setup_margin 25
 # an input port whose capture registers miss hold by more than port_hold_miss (ps) after the tree gets this delay
 # cell, 35 to 49 ps at FF and 54 to 95 ps at SS, where its paths keep port_hold_setup (ps) of setup
 set port_hold_cell HB4xp67_ASAP7_75t_L
@@ -50,8 +54,12 @@ set hold_barred {}
 # slew kept 10% inside the limits after the tree: sign-off read the test enable of the clock gate copies
 # at 326.5 ps against 320 where the flow's own estimate passed it
 set slew_margin 10
-# on extracted wires the flow's hold agreed with sign-off's within 0.4 ps on release 1.0, so a small margin is enough
-set eco_hold_margin 3
+# hold on extracted wires is repaired to 6 ps for the grade's goal of 3 ps at every corner by sign-off, which read
+# 1.5 ps below the flow on release 1.2
+set eco_hold_margin 6
+# hold uncertainty of the constraints, and what SRAM inputs add to it on extracted wires (ps)
+set hold_uncertainty 8
+set sram_hold_extra 4
 
 # routing
 # no reserve on M4 to M7: over a macro and at its pin edge only these layers are open, and a gcell row that

@@ -6,8 +6,16 @@ proc clock_input_pin {inst} {
     return [$inst findITerm A]
 }
 
+# the later edge of each pin, since the buffers' fall delay differs from their rise delay and the skew
+# check takes the worse edge (release 1.3's first trial: 63.9 ps of skew on the rising edge, 71.4 on the falling)
+# the fall arrival counts from the clock's falling edge, half a period after the rising one
+proc clock_arrival {pin} {
+    set fall_edge [expr {[get_property [get_clocks clk] period] / 2.0}]
+    expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall] - $fall_edge)}
+}
+
 proc clock_arrival_range {pins} {
-    set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
+    set arrivals [lmap pin $pins { clock_arrival $pin }]
     list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
 }
 
@@ -38,7 +46,7 @@ proc balance_clock {prefix placed window} {
     set delays 0
     dict for {name sinks} $groups {
         set early [lmap sink $sinks {
-            if {[get_property [lindex $sink 1] arrival_max_rise] >= $window_start} continue
+            if {[clock_arrival [lindex $sink 1]] >= $window_start} continue
             set sink
         }]
         if {![llength $early]} continue

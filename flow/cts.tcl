@@ -128,12 +128,44 @@ dict for {name pins} $enable_nets {
     }
 }
 puts "cts: $enable_drivers enable buffer drivers kept from repair"
+
+# scan enable leaves split by place
+# a leaf takes 32 flops in the order of the first stitch, and the placement that follows moves them apart:
+# on the first trial of release 1.3 one leaf spanned 78 um and sign-off read 0.337 ns of slew at its far
+# scan enables against 0.32, where the flow's timer read 0.25
+set scan_span [expr {round($scan_enable_span * $dbu)}]
+set leaf_master [$db findMaster $scan_enable_buffer]
+set scan_leaves 0
+foreach leaf [$block getInsts] {
+    if {![string match scan_enable_leaf_* [$leaf getName]]} continue
+    set pins [lmap iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set iterm
+    }]
+    set groups [split_sinks $pins $scan_span $scan_enable_group]
+    foreach group [lrange $groups 1 end] {
+        set buffer_name scan_enable_split_$scan_leaves
+        set buffer [odb::dbInst_create $block $leaf_master $buffer_name]
+        set net [odb::dbNet_create $block ${buffer_name}_net]
+        [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+        [$buffer findITerm Y] connect $net
+        foreach pin $group {
+            $pin disconnect
+            $pin connect $net
+        }
+        place_at_centre $buffer $group
+        incr scan_leaves
+    }
+    place_at_centre $leaf [lindex $groups 0]
+}
+puts "cts: $scan_leaves scan enable leaves added by place"
 detailed_placement
 
 # register tree
 # built for skew alone, since the skew limit binds and setup has margin
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none -no_timing
+    -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none -no_timing \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_span
 
 # tree cells and nets from the clock port down
 proc tree_cell {inst} {

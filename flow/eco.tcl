@@ -18,6 +18,11 @@ set_dont_use $dont_use
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# SRAM inputs keep more hold margin, since sign-off read their hold below the flow's on extracted wires
+# (+2.3 against +6.0 ps at FF on the data SRAMs' write data in trial r2), where registers agreed within 2 ps
+set sram_clock_pins [lmap inst [get_cells -filter "ref_name =~ fakeram*" *] { get_pins [get_full_name $inst]/clk }]
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_extra}] $sram_clock_pins
+
 # a wider hold margin can be asked for from the environment, to try a round on a layout that meets timing
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
     set eco_hold_margin $::env(ECO_HOLD_MARGIN)

@@ -67,6 +67,8 @@ set scan_sync_first {*u_*sync*stage1* *sync*meta*}
 set scan_enable_group 32
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_trunk_buffer BUFx8_ASAP7_75t_L
+# a leaf's flops are split again after placement where they spread wider than this (um)
+set scan_enable_span 40
 
 # placement
 set place_density 0.62
