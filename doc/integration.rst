@@ -60,7 +60,7 @@ Clocks
      - ``shift``
      - notes
    * - ``clk``
-     - 1.176 ns (850 MHz)
+     - 1.000 ns (1,000 MHz grade), 1.176 ns (850 MHz grade)
      - 10 ns
      - all south ports are timed to it
    * - ``pclk``
@@ -179,7 +179,8 @@ in reset too, as at power-on, and a reset of the block alone in a running chip
 uses ``rst_n`` alone.
 
 The block bounds each reset pin's path to its synchronizer by one core period
-(1.176 ns), counted without clock latency. That bound is the block's own and
+(1.000 ns in the 1,000 MHz grade, 1.176 ns in the 850 MHz grade), counted
+from the pin without clock latency. That bound is the block's own and
 is checked on the block. At the chip, the release of each reset is timed by the
 models' recovery arcs on ``clk`` and ``pclk``, which already subtract the
 block's clock latency, so no bound that ignores clock latency may be put on a
@@ -258,42 +259,42 @@ Every input is assumed driven by BUFx2_ASAP7_75t_L and every output loaded with
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 16 17 17
+   :widths: 30 14 18 19 19
 
    * - ports
      - clock
-     - period
      - external delay
-     - internal budget
+     - internal budget, 1,000 MHz
+     - internal budget, 850 MHz
    * - ``miss_*``
      - ``clk``
-     - 1,176 ps
      - 590 ps
+     - 375 ps
      - 551 ps
    * - ``rsp_*``
      - ``clk``
-     - 1,176 ps
      - 590 ps
+     - 375 ps
      - 551 ps
    * - ``snp_*``
      - ``clk``
-     - 1,176 ps
      - 640 ps
+     - 325 ps
      - 501 ps
    * - ``m_axi_*``
      - ``clk``
-     - 1,176 ps
      - 470 ps
+     - 495 ps
      - 671 ps
    * - ``apb_*``
      - ``pclk``
-     - 10,000 ps
      - 4,000 ps
+     - 5,965 ps
      - 5,965 ps
    * - ``scan_in``, ``scan_out`` (``shift``)
      - both
-     - 10,000 ps
      - 4,000 ps
+     - 5,965 ps
      - 5,965 ps
 
 Outputs come from flip-flops, the readies through an AND with the core reset
@@ -381,7 +382,8 @@ The static drop limit is 3% per rail at 1.25 times the power-virus power, held
 as 2.4% (16.8 mV at 0.70 V) at the virus's power. This budget covers the block's
 grid from the bumps down to the cells. The drop in the package and bumps is the
 chip's and comes on top. The SRAM power used for the analysis is the
-specification's (20.0 mW in all at 850 MHz with an access on every cycle), not
+specification's (20.0 mW in all at 850 MHz and 23.55 mW at 1,000 MHz, with an
+access on every cycle), not
 the macro models' own, and is listed in Loure-PTW specification, section Power.
 
 The sign-off command read the figures below in the release run of 1.2, at the

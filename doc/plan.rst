@@ -25,7 +25,8 @@ Targets
    * - item
      - target
    * - core clock ``clk``
-     - 1.176 ns (850 MHz) at SS, 0.63 V, 100 C, with hold also closed at FF
+     - 1.000 ns (1,000 MHz grade) and 1.176 ns (850 MHz grade) at SS, 0.63 V,
+       100 C, from one layout, with hold also closed at FF
    * - clock uncertainty
      - 35 ps setup, 8 ps hold
    * - APB clock ``pclk``
@@ -454,7 +455,7 @@ Clocks, modes and crossings
      - ``shift``
    * - core
      - ``clk``
-     - 1.176 ns
+     - 1.000 ns (1,000 MHz grade), 1.176 ns (850 MHz grade)
      - 10 ns
    * - APB
      - ``pclk``
@@ -473,10 +474,12 @@ needs it. Clock gates are the kit's ICG cell behind ``ptw_clock_gate``, with
 ``scan_en`` as test enable. The layout copies each gate to every group of up to 24 of its
 registers within 40 um and uses the LVT x4 gate cell, so that a gate drives
 its group as a leaf buffer would, and each group of up to 16 gate test pins
-gets a buffer of its own. The tree is balanced on the placement and again on
-the extracted routes: a delay buffer goes ahead of the registers that the tree
-clocks more than 23 ps (late arrival) before the latest one, and in the second
-repair round on extracted routes more than 28 ps. Each SRAM clock pin hangs
+gets a buffer of its own. The tree's leaf clusters hold up to 30 registers
+within 60 um. The tree is balanced on the placement and again on the extracted
+routes: a delay buffer goes ahead of the registers that the tree clocks more
+than 23 ps before the latest one, and in the second repair round on extracted
+routes more than 28 ps. Each register's arrival is its late arrival on the
+later of the two clock edges, since the skew is judged on both. Each SRAM clock pin hangs
 from a buffer whose level and size the timer picks so that it arrives about
 mid-way among the balanced registers (12 ps after the earliest). The ``pclk`` domain is the APB slave and its side
 of the handshake, near the north pins.
@@ -485,7 +488,20 @@ The crossings are the register handshake (request and acknowledge through
 two-flop synchronizers, with data held while the request is up), the core-reset
 status into the ``pclk`` domain, the APB reset state into the ``clk`` domain,
 and the two resets. Each carries a ``set_max_delay`` of one core period
-(1.176 ns) and no hold check.
+(1.000 ns in the 1,000 MHz grade, 1.176 ns in the 850 MHz grade) and no hold
+check. The resets' input delays count from the pin, since they have no
+launching register.
+
+Speed grades
+------------
+
+The 1,000 MHz grade and the 850 MHz grade are signed off on one layout, which
+is built and characterized at 1,000 MHz. The constraints take the core period
+from the mode (1.000 ns unless the 850 MHz configuration passes 1.176 ns), and
+the crossings' bound follows it. Port budgets stay in absolute time, since the
+delay outside the block does not shrink with the period, so the internal
+budgets below fall by 176 ps in the faster grade. The grade's plan is
+Loure-PTW 1,000 MHz grade plan.
 
 Floorplan
 =========
@@ -572,42 +588,42 @@ registers. Drivers are BUFx2_ASAP7_75t_L and loads 5 fF on every port.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 20 15 20
+   :widths: 25 15 20 20 20
 
    * - interface
      - clock
      - external delay
-     - period
-     - internal budget
+     - internal budget, 1,000 MHz
+     - internal budget, 850 MHz
    * - miss in
      - ``clk``
      - 590 ps
-     - 1,176 ps
+     - 375 ps
      - 551 ps
    * - reply out
      - ``clk``
      - 590 ps
-     - 1,176 ps
+     - 375 ps
      - 551 ps
    * - snoop and ack
      - ``clk``
      - 640 ps
-     - 1,176 ps
+     - 325 ps
      - 501 ps
    * - AXI read
      - ``clk``
      - 470 ps
-     - 1,176 ps
+     - 495 ps
      - 671 ps
    * - APB
      - ``pclk``
      - 4,000 ps
-     - 10,000 ps
+     - 5,965 ps
      - 5,965 ps
    * - scan (``shift``)
      - both
      - 4,000 ps
-     - 10,000 ps
+     - 5,965 ps
      - 5,965 ps
 
 Receiving ports (miss, snoop, R) have a two-entry skid buffer at the pins, so
@@ -647,8 +663,9 @@ virus's power is held as 3% / 1.25 = 2.4% at the virus's own power. The analysis
 runs at the typical corner (0.70 V), where 2.4% is 16.8 mV on each rail. The
 block is one flat level, so the whole budget is its own.
 
-SRAM power for the drop analysis is the specification's, at 850 MHz with an
-access every cycle.
+SRAM power for the drop analysis is the specification's, with an access every
+cycle, at 850 MHz and, for the 1,000 MHz grade, scaled by 1000/850 and
+rounded up.
 
 .. list-table::
    :header-rows: 1
@@ -656,30 +673,30 @@ access every cycle.
 
    * - macro
      - count
-     - each
-     - total
+     - each, 850 MHz
+     - each, 1,000 MHz
    * - fakeram_256x128
      - 4
      - 3.0 mW
-     - 12.0 mW
+     - 3.53 mW
    * - fakeram7_64x256
      - 1
      - 3.0 mW
-     - 3.0 mW
+     - 3.53 mW
    * - fakeram_256x64
      - 2
      - 1.5 mW
-     - 3.0 mW
+     - 1.77 mW
    * - fakeram7_256x34
      - 2
      - 1.0 mW
-     - 2.0 mW
+     - 1.18 mW
    * - all
      - 9
-     -
      - 20.0 mW
+     - 23.55 mW
 
-The 20.0 mW draw 28.6 mA at 0.70 V. The virus run, which keeps the walkers
+The 20.0 mW draw 28.6 mA at 0.70 V, and the 23.55 mW 33.6 mA. The virus run, which keeps the walkers
 busy, offers a miss and a snoop in every cycle and returns lines that change
 about half their bits, gives the activity for cell power (see Power virus under
 Verification for its measured shares). Its power and drop figures are in
@@ -693,7 +710,8 @@ Scan
 Scan is full, with 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``.
 Chains 0 to 14 hold the ``clk`` domain and chain 15 the ``pclk`` domain, so no
 chain crosses clocks. ``scan_en`` selects shift and is the clock gates' test
-enable. ``test_mode`` bypasses the reset synchronizers, whose flip-flops stay
+enable. It reaches the flip-flops through a buffer tree whose leaf buffers
+each drive at most 32 scan enables within 40 um. ``test_mode`` bypasses the reset synchronizers, whose flip-flops stay
 off the chains, and no chain ends on a synchronizer's first stage. The RTL ties
 ``scan_out`` low, and the flip-flops are swapped for scan flip-flops and
 stitched by location in the layout. Once the clock tree is built, the chains
