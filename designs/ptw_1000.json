@@ -29,7 +29,7 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.0,
+      "period_ns": 0.995,
       "target_ns": 1.0
     },
     {

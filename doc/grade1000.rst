@@ -48,6 +48,14 @@ the constraints as written, so the layout is built and characterized at
      - 3.0 / 1.5 / 1.0 mW
      - 3.53 / 1.77 / 1.18 mW
 
+The testbench of the 1,000 MHz configuration runs ``clk`` at 0.995 ns. At
+exactly 1.000 ns the APB period is ten core periods, and the testbench's
+search for an APB start clear of the ``clk`` edges (the root writes of the
+``snoop`` and ``abort`` runs) never ends, since every candidate start has the
+same phase; the testbench is locked and is not changed for the grade. At
+0.995 ns the phase moves by 0.05 of a cycle per APB period, every run passes,
+and the power of the virus run is read at 1,005 MHz, 0.5% above the grade's.
+
 The resets' input delays count from the pin. Through the mean clock arrival
 they carried the tree's insertion delay (275 ps at SS) into a bound that
 ignores clock latency, which left 360 ps for the 171 ps path from ``rst_n``
@@ -281,3 +289,14 @@ the figures of each.
   each register. Trial r1 kept 63.9 ps of skew on the rising edge and
   71.4 ps on the falling one at SS, against the goal of 72 ps, because the
   balance read the rising edge alone.
+- The 1,000 MHz configuration's testbench runs ``clk`` at 0.995 ns, since at
+  1.000 ns the ``snoop`` and ``abort`` runs gave no verdict in 10 minutes
+  (section Constraints).
+- The scan enable leaves are split by place after placement, where a leaf
+  spread over 78 um broke the slew limit at its far scan enables in sign-off
+  (trial r1).
+- The tree's leaf clusters are bounded at 30 registers within 60 um, which
+  took the tree from 818 to 525 buffers on the grade's placement (trial r4).
+- The repair round on extracted wires adds 4 ps of hold uncertainty at the
+  SRAM clock pins, where sign-off read the data SRAMs' write data 3.7 ps below
+  the flow (trials r2 and r5).
