@@ -300,3 +300,8 @@ the figures of each.
 - The repair round on extracted wires adds 4 ps of hold uncertainty at the
   SRAM clock pins, where sign-off read the data SRAMs' write data 3.7 ps below
   the flow (trials r2 and r5).
+- The floorplan takes the frozen outline (432 rows, 297.0 x 118.8 um) from the
+  settings. It had derived the rows from the netlist's area at the starting
+  utilization, which the synthesis at 1.000 ns raised past a rounding step,
+  so the first release run's die was 298.35 x 119.34 um and failed the die
+  area goal. The floorplan check now holds the die to the frozen outline.

@@ -12,7 +12,8 @@ proc snap {value grid} {
     expr {round($value / $grid) * $grid}
 }
 
-# outline from the netlist
+# outline
+# fixed at RTL freeze; the netlist's area at the starting utilization is reported against it
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -29,10 +30,12 @@ foreach inst [$block getInsts] {
 set core_goal [expr {($cell_area + $macro_area) / $utilization}]
 set m $core_margin
 set height [expr {(3.5 * $m + sqrt(12.25 * $m * $m - $aspect_ratio * (4 * $m * $m - $core_goal))) / $aspect_ratio}]
-set rows [expr {2 * round(($height - 2 * $m) / $row_height / 2)}]
+set netlist_rows [expr {2 * round(($height - 2 * $m) / $row_height / 2)}]
+set rows $outline_rows
 set die_height [expr {$rows * $row_height + 2 * $m}]
 set die_width [expr {$aspect_ratio * $die_height}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, die %.3f x %.3f um, %d rows" $cell_area $macro_area $die_width $die_height $rows]
+puts [format "outline: cells %.0f um2, macros %.0f um2, die %.3f x %.3f um, %d rows (%d at the starting utilization)" \
+    $cell_area $macro_area $die_width $die_height $rows $netlist_rows]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]] -site $site
 source $platform/openRoad/make_tracks.tcl

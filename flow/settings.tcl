@@ -23,6 +23,9 @@ set row_height 0.27
 set site_width 0.054
 # die to core margin, a whole number of rows so that the die keeps its ratio
 set core_margin 1.08
+# the outline fixed at RTL freeze, 297.0 x 118.8 um: 432 rows and the margin; the netlist's area at the starting
+# utilization is only reported, since a synthesis at 1.000 ns gave 434 rows (298.35 x 119.34 um)
+set outline_rows 432
 # macro origins snap to the M4 and M5 tracks
 set macro_grid_x 0.432
 set macro_grid_y 0.192

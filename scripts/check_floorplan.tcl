@@ -37,6 +37,9 @@ set core [$block getCoreArea]
 set width [um [$die dx]]
 set height [um [$die dy]]
 check {abs($width / $height - 2.5) < 0.01} [format "die %.3f x %.3f um is 2.5:1, long side south" $width $height]
+check {abs($width - 297.0) < 0.001 && abs($height - 118.8) < 0.001} [format "die %.3f x %.3f um is the frozen outline, 297.0 x 118.8 um" $width $height]
+set outline_height [expr {$outline_rows * $row_height + 2 * $core_margin}]
+check {abs($height - $outline_height) < 0.001} [format "die height %.3f um is the setting's %d rows and margins, %.3f um" $height $outline_rows $outline_height]
 
 # utilization: cells, taps and macros over the core
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]

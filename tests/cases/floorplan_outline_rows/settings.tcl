@@ -1,0 +1,3 @@
+source flow/settings.tcl
+# two rows more than the frozen outline
+set outline_rows 434
