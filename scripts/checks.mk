@@ -18,7 +18,7 @@ $(BUILD)/detail/ptw.v: $(BUILD)/detail/ptw.odb ;
 # the testbench's power virus run with the probe of the walkers and the macro pins
 VIRUS_SOURCES = tb/ptw_tb_pkg.sv tb/ptw_ref_model.sv tb/ptw_tb.sv tests/virus_macros_tb.sv $(SRAM_MODELS) $(RTL)
 
-.PHONY: four-state scan-shift virus-macros check-cases-sim
+.PHONY: four-state scan-shift virus-macros check-cases-sim reset-netlist check-cases-reset
 
 # four-state simulation of the RTL: no control output unknown from reset on
 four-state:
@@ -68,4 +68,29 @@ check-cases-sim: $(SCAN_NETLIST)
 		$(call simulate,tests/scan_shift_tb.sv $$out/netlist.v $(SRAM_MODELS) +chains=$$out/chains.hex,$(NETLIST_CELL_MODELS),scan_shift_tb,$(SIM_SEED),$$out/log,netlist) || status=$$?; \
 		python3 scripts/scan_shift.py expect $$out/log $$status $$case/ties > $$out/expect.log || { cat $$out/expect.log; exit 1; }; \
 		echo "$$case: failed as it must"; grep -m1 'case ties' $$out/prepare.log; cat $$out/expect.log; \
+	done
+
+# the testbench's reset run on a netlist in the simulator, where the sign-off command's netlist simulation of
+# release 1.3's netlists reads the test mode bypass of the APB reset synchronizer wrongly (tool notes); the
+# clock runs at 0.995 ns as in the 1,000 MHz configuration, and RESET_EDIT names a sed script for a bad input
+RESET_NETLIST ?= $(BUILD)/final/ptw.v
+RESET_OUT ?= $(CHECKS)/reset_netlist
+RESET_EDIT ?=
+reset-netlist: $(RESET_NETLIST)
+	rm -rf $(RESET_OUT) && mkdir -p $(RESET_OUT)
+	sed -E 's/^([[:space:]]*[A-Za-z0-9]+)_ASAP7_75t_(L|SL)([[:space:]])/\1_ASAP7_75t_R\3/' $(RESET_NETLIST) \
+		$(if $(RESET_EDIT),| sed -f $(RESET_EDIT)) > $(RESET_OUT)/netlist.v
+	status=0; \
+	$(call simulate,tb/ptw_tb_pkg.sv tb/ptw_ref_model.sv tb/ptw_tb.sv $(RESET_OUT)/netlist.v $(SRAM_MODELS) +test=reset +period_ns=0.995,$(NETLIST_CELL_MODELS),ptw_tb,$(SIM_SEED),$(RESET_OUT)/log,netlist,ptw) || status=$$?; \
+	grep -E '^(ERROR|BENCH)' $(RESET_OUT)/log | tail -3; \
+	[ $$status -eq 0 ] && [ "$$(grep -c '^ERROR' $(RESET_OUT)/log)" -eq 0 ] && [ "$$(tail -n 20 $(RESET_OUT)/log | grep -c '^BENCH PASS')" -ge 1 ]
+
+# the reset check on its bad input: the final netlist with the test mode input cut must fail
+check-cases-reset:
+	@for case in tests/cases/reset_netlist_*; do \
+		if $(MAKE) -s reset-netlist RESET_EDIT=$$case/edit.sed RESET_OUT=$(CHECKS)/$$(basename $$case) > $(BUILD)/$$(basename $$case).log 2>&1; \
+		then echo "$$case: passed, but must fail"; exit 1; \
+		elif grep -q '^ERROR.*test_mode high' $(CHECKS)/$$(basename $$case)/log; \
+		then echo "$$case: failed as it must"; grep -m2 '^ERROR' $(CHECKS)/$$(basename $$case)/log; \
+		else echo "$$case: failed for another reason"; tail -5 $(BUILD)/$$(basename $$case).log; exit 1; fi; \
 	done

@@ -24,11 +24,15 @@ step vt-mix make vt-mix
 step hold-buffers make hold-buffers
 step model-compare make model-compare
 step check-placed make check-placed
+# the reset run on the synthesized and final netlists, in place of the sign-off command's netlist simulation of it
+step reset-synth make reset-netlist RESET_NETLIST=build/synth/ptw.v RESET_OUT=build/checks/reset_synth
+step reset-final make reset-netlist
 
 # own checks fail on their bad inputs
 step check-cases make check-cases
 step check-backend-cases make check-backend-cases
 step check-cases-sim make check-cases-sim SCAN_NETLIST=build/final/ptw.v
 step check-cases-hold make check-cases-hold
+step check-cases-reset make check-cases-reset
 
 summary signoff
