@@ -55,11 +55,14 @@ set hold_barred {}
 # at 326.5 ps against 320 where the flow's own estimate passed it
 set slew_margin 10
 # hold on extracted wires is repaired to 6 ps for the grade's goal of 3 ps at every corner by sign-off, which read
-# 1.5 ps below the flow on release 1.2
+# 1.5 ps below the flow on release 1.2; 9 ps everywhere took the hold buffers at scan inputs to 320 (trial r7)
 set eco_hold_margin 6
 # hold uncertainty of the constraints, and what SRAM inputs add to it on extracted wires (ps)
 set hold_uncertainty 8
 set sram_hold_extra 4
+# and what registers that capture an input port add, since sign-off read the fabric slots' port inputs 3.5 ps
+# below the flow (+2.6 against +6.1 ps at FF on trial r6)
+set port_hold_extra 4
 
 # routing
 # no reserve on M4 to M7: over a macro and at its pin edge only these layers are open, and a gcell row that

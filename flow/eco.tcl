@@ -22,6 +22,17 @@ foreach {layer adjustment} $layer_adjustment {
 # (+2.3 against +6.0 ps at FF on the data SRAMs' write data in trial r2), where registers agreed within 2 ps
 set sram_clock_pins [lmap inst [get_cells -filter "ref_name =~ fakeram*" *] { get_pins [get_full_name $inst]/clk }]
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_extra}] $sram_clock_pins
+# registers and clock gates that capture an input port keep more as well
+set port_inputs [get_ports -filter "direction == input" {miss_* rsp_* snp_* m_axi_* apb_*}]
+set port_clock_pins {}
+foreach end [get_fanout -from $port_inputs -endpoints_only -flat] {
+    set inst [get_full_name [get_cells -of_objects $end]]
+    set clock_pin [get_pins -quiet $inst/CLK]
+    if {[llength $clock_pin]} { lappend port_clock_pins $clock_pin }
+}
+set port_clock_pins [lsort -unique $port_clock_pins]
+puts "eco: [llength $port_clock_pins] clock pins capture an input port"
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $port_hold_extra}] $port_clock_pins
 
 # a wider hold margin can be asked for from the environment, to try a round on a layout that meets timing
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
