@@ -305,3 +305,14 @@ the figures of each.
   utilization, which the synthesis at 1.000 ns raised past a rounding step,
   so the first release run's die was 298.35 x 119.34 um and failed the die
   area goal. The floorplan check now holds the die to the frozen outline.
+- The repair round on extracted wires also adds 4 ps of hold uncertainty at
+  the clock pins of the registers and clock gates that an input port reaches
+  (1,886 pins), where sign-off read the fabric slots' port inputs 3.5 ps below
+  the flow on the frozen outline (trial r6: +2.6 ps at FF). A margin of 9 ps
+  everywhere (trial r7) met hold but took the hold buffers at scan inputs to
+  320, over the goal of 300.
+- Measured against the estimates of section Cost, on trial r8: cell area
+  10,770 um2 (estimate 10,800), SLVT 3.9% (11 to 13%; the repair sized more
+  than it swapped), power 54.6 mW (53.8, the clock tree's delay buffers take
+  the difference), drop 1.90% and 1.47% (1.9% and 1.5%), functional setup
+  at SS +27.1 ps (+20 to +40 ps) and hold +4.3 ps at FF (+4.5 ps).

@@ -32,8 +32,16 @@ are those of releases 1.0 and 1.1; its cells, clock tree, scan order and
 routes are new. Its release run, one ``make signoff`` on a clean clone of that
 commit, gave SIGNOFF PASS with 28 checks passed and every scripted check
 passing (run record "Hold, area and power recovery", section Release run).
-The figures in this document are release 1.2's from that run unless a
-sentence names another run.
+
+Release 1.3, the 1,000 MHz grade (Loure-PTW 1,000 MHz grade plan), is not
+released yet. Its RTL is release 1.2's, and the mainline flow builds its whole
+layout with ``clk`` at 1.000 ns. Its outline, pins, pin order, macro places,
+power grid, bumps and port budgets in absolute time are those of the earlier
+releases. The one layout is judged at 1.000 ns and at 1.176 ns, and its views
+are made from the 1,000 MHz constraints. The figures in this document are
+release 1.2's from its release run, except where a sentence names trial r6 of
+the run record "1,000 MHz grade", the mainline's layout, which the release
+run of 1.3 will rebuild.
 
 Release 1.1's own figures, from the third release run of the run record
 "ECO 1: install wait", for a chip that still takes that release:
@@ -70,9 +78,9 @@ Clocks
 
 The block builds its own ``clk`` tree from the north pin, with a skew target of
 80 ps inside the block. Over every register and SRAM clock pin, the project's
-own check reads 65.8, 50.2 and 44.0 ps of skew at SS, TT and FF with the 5%
-derates in the release run of 1.2, and 40.3 ps at SS without derates, at an
-insertion delay of 275 ps. The Liberty views count port timing from the clock pins, so
+own check reads 69.3, 61.0 and 57.4 ps of skew at SS, TT and FF with the 5%
+derates on trial r6, and 42.7 ps at SS without derates, at an insertion delay
+of 288 ps (release 1.2: 65.8, 50.2 and 44.0 ps, and 40.3 ps at 275 ps). The Liberty views count port timing from the clock pins, so
 the insertion delay of the block's tree is part of each arc, and they carry the
 tree itself as minimum and maximum clock tree path arcs on ``clk``.
 The two clocks may be stopped independently, but a reset needs its clock
@@ -80,8 +88,7 @@ running (see Resets).
 
 The table gives the ``clk`` arrival at the block's register clock pins (rising
 edge) and the worst hold slack between the block's own registers, at each
-corner, from the release run of 1.2 (``make model-compare`` on its routed
-layout).
+corner, from trial r6 (``make model-compare`` on its routed layout).
 Arrivals count from the pin driven by BUFx2_ASAP7_75t_L, as the constraints
 assume. The reference arrival is that of the register from which the port
 budgets count, early to late.
@@ -97,35 +104,34 @@ budgets count, early to late.
      - reference arrival (ps)
      - worst hold inside (ps)
    * - SS
-     - 223.0 to 288.8
-     - 234.7 to 275.0
-     - 236.0 to 276.4
-     - 232.0 to 270.9
-     - +15.8
+     - 233.2 to 299.7
+     - 245.5 to 285.4
+     - 246.7 to 286.8
+     - 244.3 to 285.7
+     - +7.9
    * - TT
-     - 165.9 to 213.3
-     - 174.7 to 203.1
-     - 176.3 to 204.9
-     - 171.9 to 199.5
-     - +7.7
+     - 173.5 to 227.9
+     - 182.6 to 217.1
+     - 184.2 to 218.8
+     - 183.2 to 211.6
+     - +7.4
    * - FF
-     - 131.5 to 171.8
-     - 138.5 to 163.6
-     - 140.0 to 165.2
-     - 137.7 to 159.8
-     - +3.2
+     - 137.9 to 188.5
+     - 145.2 to 179.5
+     - 146.7 to 181.1
+     - 148.1 to 170.8
+     - +6.1
 
 The chip's tree should clock the registers that face the south ports at the
 block's ``clk`` pin arrival plus the reference arrival, so that each port keeps
 the budget given in Port budgets. The models' clock tree path arcs carry no
-derate and arrive 1.3 to 1.8 ps later than the flat block without derates. The
+derate and arrive 1.2 to 1.7 ps later than the flat block without derates. The
 worst hold inside the block lies on a scan input between two walker
 flip-flops at every corner. It is the margin that the block keeps for a
 slower clock edge at its pin and for flat timing at the chip, and it must stay
-positive there. Release 1.2 repairs hold to what the paths need and no
-further, so this margin is +3.2 ps at FF, against +9.8 ps in release 1.0: a
-chip that reads the block flat a few ps worse than alone repairs the rest at
-the top.
+positive there. The 1,000 MHz flow repairs hold on extracted wires to 6 ps,
+so this margin is +6.1 ps at FF on trial r6, against +3.2 ps in release 1.2
+and +9.8 ps in release 1.0.
 ``make model-compare`` writes these figures again for any routed layout.
 
 Resets
@@ -315,8 +321,8 @@ hands both resets straight to the tester, bypassing the synchronizers, whose
 flip-flops are not on a chain. ASAP7's scan flip-flop has only an inverted
 output, so a chain may invert its data. The layout orders the core chains again
 after the clock tree, by clock leaf and place, so that a chain rarely hops into
-a leaf clocked later. Chain lengths come from the layout. In the final netlist
-of the release run of 1.2 they are:
+a leaf clocked later. Chain lengths come from the layout. In the final netlists
+of the release run of 1.2 and of trial r6 they are:
 
 .. list-table::
    :header-rows: 1
@@ -404,6 +410,11 @@ estimates.
    * - static drop, VSS
      - 1.25% (8.76 mV), against 2.4%
 
+On trial r8 at 1,000 MHz, with the virus run's clock at 0.995 ns, the sign-off
+command read 54.6 mW, of which 23.55 mW SRAM and 7.8 mW clock, and a drop of
+1.90% (13.33 mV) on VDD and 1.47% (10.30 mV) on VSS; the maps are kept as
+``ir1000_VDD.png`` and ``ir1000_VSS.png``.
+
 The drop map of each rail, drawn to the limit, comes from the release run's
 voltage table (``make ir-maps`` after a whole sign-off run) and is kept with
 the run records as ``ir_VDD.png`` and ``ir_VSS.png``. The highest drop of both
@@ -484,16 +495,20 @@ Timing models
 ``make model-compare`` times each corner's Liberty model in a wrapper with the
 block's ports and interface constraints against the routed block read flat,
 and prints the worst setup and hold slack of every interface at SS, TT and FF.
-In the release run of 1.2, inputs agree within 1.8 ps at every corner. Outputs
-read 3.9 to 23.4 ps less slack through the models. In the closing run of
-release 1.0, where outputs read 3.8 to 15.9 ps less, the flat block took a
-clock reconvergence credit of 5.2 to 13.7 ps on these paths, which a model
-cannot take, so the models err on the safe side there; without that credit,
-every output agreed within 2.3 ps. Reset release, timed as the
-synchronizers' recovery checks, agrees within 1.5 ps. The one-period bound on
-the resets reads 276 to 452 ps more slack through the models, because through a model it drops
-the wrapper's clock latency, so it is checked on the block alone (see
-Resets).
+On trial r6, inputs agree within 1.8 ps at every corner. Outputs read 5.3 to
+40.2 ps less slack through the models, the most at the hold of
+``m_axi_rready`` at SS. In the closing run of release 1.0, where outputs read
+3.8 to 15.9 ps less, the flat block took a clock reconvergence credit of 5.2
+to 13.7 ps on these paths, which a model cannot take, so the models err on
+the safe side there; without that credit, every output agreed within 2.3 ps.
+From the 1,000 MHz grade on, the resets' input delays count from the pin, so
+the flat block times a reset's release from the pin with no clock latency,
+while the wrapper's input delay counts from a clock that carries the
+reference register's latency. The synchronizers' recovery checks therefore
+read 170 to 285 ps less slack through the models (safe side), and the
+one-period bound on the resets reads 63 to 99 ps more through the models,
+which drop the wrapper's clock latency, so it is checked on the block alone
+(see Resets).
 
 The comparison was first made on the layout of run trial8, where the causes of
 these differences were traced. The run record "Timing models against the routed block
@@ -506,12 +521,22 @@ Known limits
 ============
 
 - The workload run reaches 952 misses, 953 lines and 952 replies per 1,000
-  cycles, just above the 950 target.
-- The clock balance of the repair round sets its window from a measured ratio
-  of early to late arrivals at SS, so the project's skew check keeps
-  14 ps of margin (65.8 ps against 80 ps in the release run of 1.2).
-- Hold keeps +1.5 ps at FF at sign-off (the data SRAMs' write data) and
-  +3.2 ps between the block's own registers (see Clocks).
+  cycles with ``clk`` at 1.176 ns, and 956 of each at 0.995 ns, just above the
+  950 target.
+- The 1,000 MHz configuration runs the testbench with ``clk`` at 0.995 ns,
+  because at exactly 1.000 ns the testbench's search for an APB start clear
+  of the ``clk`` edges never ends (Loure-PTW 1,000 MHz grade plan, section
+  Constraints). Its power is therefore read at 1,005 MHz.
+- The project's skew check keeps 10.4 ps of margin to the 80 ps limit and
+  2.4 ps to the 72 ps goal at SS on trial r8 (69.6 ps). The balance reads
+  each register's later edge, and the latest leaves are driven by buffers
+  whose falling edge comes about 7 ps after the rising one.
+- Hold keeps +4.3 ps at FF at sign-off on trial r8, and +6.1 ps between the
+  block's own registers at FF on trial r6 (see Clocks).
+- The sign-off command's netlist simulation fails the reset run's bypass case
+  on release 1.3's netlists, reading a NAND of ``test_mode`` and ``presetn``
+  as 1 with both inputs at 1; the project's simulator passes the run on the
+  same netlists (``make reset-netlist``).
 - SRAM timing and power rest on typical-only views, so the SS and FF models,
   the power and the drop are estimates at every path through a macro.
 - A lookup of a line that waits in the install buffer parks until that

@@ -424,3 +424,93 @@ area from the flow's report. A record of each run follows the table.
      - 0
      - 0
      - 20,062 final
+   * - `grade-start <grade1000.rst>`_
+     - release 1.2's layout (``a9450d9``) timed at 1.000 ns
+     - sign-off slack and electrical with the 1,000 MHz configuration
+     - -23.7 (sign-off)
+     - -124 (sign-off)
+     - +1.5 (sign-off)
+     - 0
+     - 0
+     - 20,062 final
+   * - `grade-r1 <grade1000.rst>`_
+     - flow variant on ``05f782b``
+     - GDS, sign-off electrical, slack, power and drop
+     - +62.6 (sign-off +71.9)
+     - 0
+     - +6.1 (sign-off +4.2)
+     - 0
+     - 0
+     - 20,210 final
+   * - `grade-r2 <grade1000.rst>`_
+     - flow variant on ``3a484d3``
+     - GDS, sign-off electrical and slack
+     - +64.6 (sign-off +60.2)
+     - 0
+     - +6.0 (sign-off +2.3)
+     - 0
+     - 0
+     - 20,244 final
+   * - `grade-r3 <grade1000.rst>`_
+     - flow variant on ``3a484d3``
+     - GDS
+     - +65.5
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 20,252 final
+   * - `grade-r4 <grade1000.rst>`_
+     - flow variant on ``3a484d3``
+     - GDS, sign-off electrical, slack, power and drop
+     - +70.0 (sign-off +77.0)
+     - 0
+     - +6.1 (sign-off +3.3)
+     - 0
+     - 0
+     - 20,229 final
+   * - `grade-r5 <grade1000.rst>`_
+     - ``0e0f4c9``
+     - GDS, sign-off electrical, slack, power and drop
+     - +69.9 (sign-off +78.4)
+     - 0
+     - +6.1 (sign-off +4.1)
+     - 0
+     - 0
+     - 20,233 final
+   * - `release-1.3a <grade1000.rst>`_
+     - ``c5cfe73``
+     - GDS, views and both sign-off runs; SIGNOFF FAIL on gatesim (tool) and the die area goal, stopped before the own checks
+     - +69.9 (sign-off +78.4)
+     - 0
+     - +6.1 (sign-off +4.1)
+     - 0
+     - 0
+     - 20,233 final
+   * - `grade-r6 <grade1000.rst>`_
+     - ``d6e49a1``
+     - GDS, a whole sign-off run of the 1,000 MHz configuration; slack, electrical, power and drop of the 850 MHz one
+     - +25.3 (sign-off +27.7 func at 1,000 MHz, +203.7 at 850 MHz)
+     - 0
+     - +6.1 (sign-off +2.6)
+     - 0
+     - 0
+     - 20,246 final
+   * - `grade-r7 <grade1000.rst>`_
+     - flow variant on ``d599722``
+     - GDS, own checks; 320 hold buffers at scan inputs
+     - +25.3
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 20,259 final
+   * - `grade-r8 <grade1000.rst>`_
+     - ``066241c``
+     - GDS, sign-off slack, electrical, power, drop, placement and size
+     - +25.3 (sign-off +27.1)
+     - 0
+     - +6.2 (sign-off +4.3)
+     - 0
+     - 0
+     - 20,250 final
