@@ -253,11 +253,12 @@ synthesis on, otherwise as r5. The outline is release 1.2's, so the core is
 and the repairs land differently: the tree stage delayed 199 groups and the
 rounds on extracted wires 94 more, the flow ended at +25.3 ps of setup and
 +6.1 ps of hold, skew 69.3 ps at SS, SLVT 3.9% and 1,117 hold buffers (183 at
-scan inputs). One whole run of the 1,000 MHz configuration on r6 passed every
-check that had ended 80 minutes after its start, with gate-level simulation
-open on the pending rows; the clock, SDC, constraint, exception and goal
-checks, behind an audit that was still running, had not ended when this
-record was written; the 850 MHz configuration's slack, electrical, power and drop
+scan inputs). One whole run of the 1,000 MHz configuration on r6, in 92 minutes,
+gave SIGNOFF FAIL with 26 checks passed, the clock, SDC, constraint and
+exception checks among them (16, 23, 19 and 3 items), gate-level simulation
+open on the pending rows, the hold goal failed (+2.6 ps against +3 ps), and
+the record check in error, since ``runs/signoff.csv`` has no row of the
+1,000 MHz configuration until a run with ``--record``; the 850 MHz configuration's slack, electrical, power and drop
 checks passed on r6 (+203.7 ps of setup, 46.39 mW), and its goal check, run
 with them, could not judge the bench figures, which such a run does not
 measure. Sign-off read hold at +2.6 ps at FF, on ``u_fabric.slot1_data[285]``, whose
