@@ -296,6 +296,58 @@ repair and port buffers 4.85 and other logic 5.48 mW. The routing check of
 the same run was killed by the machine at 262 s while three sign-off runs
 shared its memory; it passed on r6 and on the first release run.
 
+Second release run
+==================
+
+The second release run of 1.3 was one ``make signoff`` on a clean clone of
+``5354398`` beside the lock, on a machine that had not built the design
+before. Its layout gave trial r8's figures in every own check: skew with
+derates 69.6, 61.2 and 57.5 ps at SS, TT and FF, SLVT 3.9% of 70,504 cells,
+1,186 hold buffers with 210 at scan inputs; the flow's last timing read
++25.25 ps of setup and +6.16 ps of hold. Every own check passed on it (scan
+shift through every chain of the final netlist, the floorplan and placement
+check, four-state, virus activity, the timing model comparison, and the reset
+run in the project's simulator on the synthesized and the final netlists),
+run beside the 1,000 MHz configuration's sign-off run, which ended OPEN:
+
+.. code-block:: text
+
+   PASS     signoff-1000 (5976 s)
+   PASS  lock 3/3, size 2/2, structure 7/7, design 14/14, placement 4/4,
+         bench 16/16, coverage 3/3, grid 7/7, crossings 8/8, macros 19/19,
+         equiv 6/6, lvs 7/7, electrical 13/13, parasitics 3/3, slack 42/42,
+         corners 11/11, rtl 6/6, power 4/4, drc 3/3, mutants 2/2, ir 2/2,
+         routing 6/6, clocks 16/16, sdc 23/23, exceptions 3/3,
+         constrained 19/19, goals 9/9
+   OPEN  gatesim      22 of 24 items passed, 1045 s
+         fail final/test=reset: ... ERROR reset cycle 28500: m_axi_arvalid fell
+         while m_axi_arready was low [open: tool: ...]
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN ptw_1000 (not signed off): 27 passed; open: gatesim;
+         not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures (report.json of that run, now the ``ptw_1000`` rows of
+runs/signoff.csv): functional setup +27.1 ps at SS, +151.6 at TT and +189.1
+at FF; shift +125.7, +193.1 and +231.7 ps; hold +6.9, +8.4 and +4.3 ps at
+SS, TT and FF in both modes; cell area 10,769.5 um2; die 35,283.6 um2; power
+54.61 mW (clock 7.83, registers 12.42, logic 10.78, SRAMs 23.58, leakage
+0.12); drop 1.90%; wire 807,861 um. These equal trial r8's, and every goal of
+the grade passes. The routing check, which ran out of memory in trial r8's
+partial run, passes. The 850 MHz configuration's run had started and had not
+ended when the run was stopped, so the release run of 1.3 is still to be made
+whole.
+
+The gate-level reset fault was tried again with sign-off command 1.6d: an
+``--only gatesim`` run on the synthesized netlist of ``5354398`` fails the
+bypass case at reset cycle 27757, as before, and the whole run fails it on
+the final netlist at cycle 28500. The four 'tool:' rows stay.
+
+In this run the own checks were started by hand with their make targets
+beside the sign-off run, and ended 45 minutes after the layout, well inside
+that run's 100 minutes. ``make signoff`` (``5ce703a``) now runs them so
+itself, since the sign-off runs do not read their results, and lists each of
+them before their count as one step.
+
 Before and after
 ================
 

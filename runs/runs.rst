@@ -514,3 +514,12 @@ area from the flow's report. A record of each run follows the table.
      - 0
      - 0
      - 20,250 final
+   * - `release-1.3b <grade1000.rst>`_
+     - ``5354398``
+     - clean clone, GDS, every own check; SIGNOFF OPEN at 1,000 MHz (27 passed, gatesim tool rows); stopped during the 850 MHz run
+     - +25.3 (sign-off +27.1)
+     - 0
+     - +6.2 (sign-off +4.3)
+     - 0
+     - 0
+     - 20,250 final

@@ -45,3 +45,26 @@ ptw-eco1,setup_slack_ns,0.02246
 ptw-eco1,synth_cells,59396
 ptw-eco1,timed_endpoints,55144
 ptw-eco1,wire_length_um,795288
+ptw_1000,bench_cycles,5816
+ptw_1000,bench_lines_per_kcycle,956
+ptw_1000,bench_misses_per_kcycle,956
+ptw_1000,bench_replies_per_kcycle,956
+ptw_1000,bench_virus_end_ns,5566
+ptw_1000,bench_virus_line_rate,0.794
+ptw_1000,bench_virus_miss_rate,0.662
+ptw_1000,bench_virus_snoop_rate,1
+ptw_1000,bench_virus_start_ns,1582
+ptw_1000,bench_virus_toggle,0.5
+ptw_1000,cell_area_um2,10769.5
+ptw_1000,core_area_um2,34390.1
+ptw_1000,die_area_um2,35283.6
+ptw_1000,excepted_endpoints,7972
+ptw_1000,exceptions,10
+ptw_1000,hold_slack_ns,0.00426
+ptw_1000,max_delays_ns,1
+ptw_1000,period_ns,1
+ptw_1000,power_mw,54.6075
+ptw_1000,setup_slack_ns,0.027143
+ptw_1000,synth_cells,59427
+ptw_1000,timed_endpoints,55156
+ptw_1000,wire_length_um,807861
