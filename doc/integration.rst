@@ -39,9 +39,11 @@ layout with ``clk`` at 1.000 ns. Its outline, pins, pin order, macro places,
 power grid, bumps and port budgets in absolute time are those of the earlier
 releases. The one layout is judged at 1.000 ns and at 1.176 ns, and its views
 are made from the 1,000 MHz constraints. The figures in this document are
-release 1.2's from its release run, except where a sentence names trial r6 of
-the run record "1,000 MHz grade", the mainline's layout, which the release
-run of 1.3 will rebuild.
+release 1.2's from its release run, except where a sentence names the release
+run of 1.3 (a clean build of ``0ff9ab8``) or a trial of the run record
+"1,000 MHz grade". The release run rebuilt trial r8's layout with the same
+figures in every check; trial r6 differs from it only by the hold buffers of
+the last repair round on extracted wires.
 
 Release 1.1's own figures, from the third release run of the run record
 "ECO 1: install wait", for a chip that still takes that release:
@@ -410,10 +412,13 @@ estimates.
    * - static drop, VSS
      - 1.25% (8.76 mV), against 2.4%
 
-On trial r8 at 1,000 MHz, with the virus run's clock at 0.995 ns, the sign-off
-command read 54.6 mW, of which 23.55 mW SRAM and 7.8 mW clock, and a drop of
-1.90% (13.33 mV) on VDD and 1.47% (10.30 mV) on VSS; the maps are kept as
-``ir1000_VDD.png`` and ``ir1000_VSS.png``.
+In the release run of 1.3 at 1,000 MHz, with the virus run's clock at
+0.995 ns, the sign-off command read 54.6 mW, of which 23.58 mW SRAM and
+7.8 mW clock, and a drop of 1.90% (13.33 mV) on VDD and 1.47% (10.30 mV) on
+VSS; the maps are kept as ``ir1000_VDD.png`` and ``ir1000_VSS.png``. Its
+850 MHz configuration read 46.4 mW on the same layout, of which 20.03 mW
+SRAM and 6.6 mW clock, and a drop of 1.61% (11.30 mV) on VDD and 1.25%
+(8.72 mV) on VSS.
 
 The drop map of each rail, drawn to the limit, comes from the release run's
 voltage table (``make ir-maps`` after a whole sign-off run) and is kept with
@@ -528,11 +533,12 @@ Known limits
   of the ``clk`` edges never ends (Loure-PTW 1,000 MHz grade plan, section
   Constraints). Its power is therefore read at 1,005 MHz.
 - The project's skew check keeps 10.4 ps of margin to the 80 ps limit and
-  2.4 ps to the 72 ps goal at SS on trial r8 (69.6 ps). The balance reads
-  each register's later edge, and the latest leaves are driven by buffers
+  2.4 ps to the 72 ps goal at SS in the release run of 1.3 (69.6 ps). The
+  balance reads each register's later edge, and the latest leaves are driven by buffers
   whose falling edge comes about 7 ps after the rising one.
-- Hold keeps +4.3 ps at FF at sign-off on trial r8, and +6.1 ps between the
-  block's own registers at FF on trial r6 (see Clocks).
+- Hold keeps +4.3 ps at FF at sign-off in the release run of 1.3, and the
+  timing model comparison reads +6.2 ps inside the block at FF on that run's
+  layout (+6.1 ps on trial r6, see Clocks).
 - The sign-off command's netlist simulation fails the reset run's bypass case
   on release 1.3's netlists, reading a NAND of ``test_mode`` and ``presetn``
   as 1 with both inputs at 1; the project's simulator passes the run on the

@@ -3,7 +3,7 @@
 
 Release 1.3 adds the 1,000 MHz grade. The RTL is release 1.2's, the
 constraints take the core period from the grade, and the flow builds one
-layout at 1.000 ns that is signed off at 1.000 ns (configuration
+layout at 1.000 ns that the sign-off command judges at 1.000 ns (configuration
 ``ptw_1000``) and at 1.176 ns (configuration ``ptw``). This record follows
 the Loure-PTW 1,000 MHz grade plan: the starting point, the trial runs of the
 revised flow, the release run and its figures against release 1.2.
@@ -348,13 +348,94 @@ that run's 100 minutes. ``make signoff`` (``5ce703a``) now runs them so
 itself, since the sign-off runs do not read their results, and lists each of
 them before their count as one step.
 
+Release run
+===========
+
+The release run of 1.3 was one ``make signoff`` on a clean clone of
+``0ff9ab8`` beside the lock, on a machine that had not built the design
+before, with ``build`` a link to an empty folder. It took 2 h 59 min on 15
+cores and every step passed (``make signoff``'s own count: 7 of 7, and the
+own checks 15 of 15):
+
+.. code-block:: text
+
+   PASS     layout (375 s)
+   PASS     views (89 s)
+   PASS     macro-libs (0 s)
+   PASS     signoff-1000 (4414 s)
+   PASS     signoff-850 (5830 s)
+   PASS     ir-maps (8 s)
+   PASS     own-checks (0 s)
+   PASS     four-state, virus-macros, scan-shift, clock-skew, vt-mix,
+            hold-buffers, model-compare, check-placed, reset-synth (662 s),
+            reset-final (1027 s), check-cases, check-backend-cases,
+            check-cases-sim, check-cases-hold, check-cases-reset
+   own-checks: 15 passed, 0 failed, 0 pending
+   signoff: 7 passed, 0 failed, 0 pending
+
+A sign-off step passes when the command exits 0, which it does for SIGNOFF
+OPEN too; the verdicts of the two configurations are:
+
+.. code-block:: text
+
+   signoff-1000: 27 passed (lock 3/3, size 2/2, structure 7/7, design 14/14,
+         placement 4/4, bench 16/16, coverage 3/3, grid 7/7, crossings 8/8,
+         macros 19/19, equiv 6/6, rtl 6/6, electrical 13/13, parasitics 3/3,
+         corners 11/11, slack 42/42, lvs 7/7, power 4/4, drc 3/3, mutants 2/2,
+         routing 6/6, ir 2/2, exceptions 3/3, constrained 19/19, clocks 16/16,
+         sdc 23/23, goals 9/9)
+   OPEN  gatesim      22 of 24 items passed, 801 s
+         fail synth/test=reset: ... ERROR reset cycle 27757: m_axi_arvalid fell
+         while m_axi_arready was low [open: tool: ...]
+         fail final/test=reset: ... ERROR reset cycle 28500 ... [open: tool: ...]
+   SIGNOFF OPEN ptw_1000 (not signed off): 27 passed; open: gatesim;
+         not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   signoff-850: the same 27 checks passed, goals 5/5
+   OPEN  gatesim      22 of 24 items passed, 737 s
+         fail synth/test=reset: ... ERROR reset cycle 26910 ... [open: tool: ...]
+         fail final/test=reset: ... ERROR reset cycle 25898 ... [open: tool: ...]
+   SIGNOFF OPEN ptw (not signed off): 27 passed; open: gatesim;
+         not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Both configurations are open only by the four 'tool:' rows of
+``signoff/pending``: the sign-off command 1.6d's netlist simulation fails the
+reset run's bypass case on both netlists in both configurations, as in the
+earlier release runs, and the project's simulator passes the same run on both
+netlists (reset-synth and reset-final above). Release 1.3 is therefore built
+but not signed off.
+
+The layout equals trial r8's and the second release run's by every figure:
+the flow's last timing read +25.25 ps of setup and +6.16 ps of hold; skew
+with derates 69.6, 61.2 and 57.5 ps at SS, TT and FF (42.9, 40.7 and 40.5 ps
+without derates); SLVT 2,781 of 70,504 cells (3.9%); 1,186 hold buffers, of
+them 210 at scan inputs, 578 at register inputs, 298 at SRAM inputs and 100
+at logic gates. The drop maps that ``make ir-maps`` drew from the 1,000 MHz
+run are byte for byte ``ir1000_VDD.png`` and ``ir1000_VSS.png``, and the
+layout picture that ``make routed-image`` drew from its final database equals
+``ptw_routed.png`` pixel for pixel.
+
+The 850 MHz configuration's run took 97 minutes, 24 more than the 1,000 MHz
+one: its constraint audits at SS ran 86 minutes against 63 at 1,000 MHz.
+Their logs hold STA-1010 (no common period of ``clk`` and ``pclk``, which
+are 1.176 and 10 ns apart there) up to the timer's limit of 1,000 messages;
+the 1,000 MHz audits print none. Its figures
+(report.json, now the ``ptw`` rows of runs/signoff.csv): functional setup
++203.1, +318.2 and +365.1 ps at SS, TT and FF; shift +301.7, +369.1 and
++407.7 ps; hold +6.9, +8.4 and +4.3 ps at SS, TT and FF in both modes; power
+46.40 mW (clock 6.63, registers 10.53, logic 9.20, SRAMs 20.03, leakage
+0.12); drop 1.61% on VDD and 1.25% on VSS; throughput 952, 953 and 952. The
+1,000 MHz configuration's figures equal the second release run's (section
+Second release run), and its ``ptw_1000`` rows of runs/signoff.csv are
+unchanged.
+
 Before and after
 ================
 
-Release 1.2 is its release run at 850 MHz; release 1.3 at 1,000 MHz is trial
-r8 (sign-off slack, electrical, power, drop, placement and own checks), with
-the checks marked r6 from the whole run on trial r6; 1.3 at 850 MHz is the
-850 MHz configuration's slack, electrical, power and drop on r6.
+Release 1.2 is its release run at 850 MHz (``a9450d9``). Release 1.3 is the
+release run of ``0ff9ab8`` (section Release run): the same layout judged by
+the 1,000 MHz and by the 850 MHz configuration, with the own checks on it.
+Power by group is ``scripts/power_groups.py`` on each run's power table.
 
 .. list-table::
    :header-rows: 1
@@ -362,68 +443,75 @@ the checks marked r6 from the whole run on trial r6; 1.3 at 850 MHz is the
 
    * - figure
      - release 1.2, 850 MHz
-     - 1.3, 1,000 MHz (r8)
-     - 1.3, 850 MHz (r6)
+     - 1.3, 1,000 MHz
+     - 1.3, 850 MHz
    * - setup, func SS / TT / FF (ps)
      - +152.3 / +270.0 / +323.3
      - +27.1 / +151.6 / +189.1
-     - +203.7 (worst of both modes)
-   * - setup, shift SS (ps)
-     - +89.4
-     - +125.7
-     - included above
-   * - hold, FF / TT / SS (ps)
+     - +203.1 / +318.2 / +365.1
+   * - setup, shift SS / TT / FF (ps)
+     - +89.4 at SS
+     - +125.7 / +193.1 / +231.7
+     - +301.7 / +369.1 / +407.7
+   * - hold, FF / TT / SS (ps), both modes
      - +1.5 / +6.6 / +6.5
      - +4.3 / +8.4 / +6.9
-     - +2.6 (r6, before the port margin)
+     - +4.3 / +8.4 / +6.9
    * - skew with derates, SS / TT / FF (ps)
      - 65.8 / 50.2 / 44.0
      - 69.6 / 61.2 / 57.5
      - the same layout
    * - SLVT share
-     - 9.9%
-     - 3.9%
-     -
+     - 9.9% of 69,292
+     - 3.9% of 70,504
+     - the same layout
    * - cell area (um2)
      - 10,581
      - 10,770
-     -
+     - 10,770
    * - hold buffers (at scan inputs)
      - 1,046 (65)
      - 1,186 (210)
-     -
-   * - power (mW)
+     - the same layout
+   * - power at the virus's activity (mW)
      - 44.90
      - 54.61
-     - 46.39
-   * - power by group: registers, clock tree, hold, repair and port, other logic (mW)
-     - 10.45, 5.42, 0.43, 3.99, 4.59
-     - 12.42, 7.83, 0.44, 4.85, 5.48
-     -
+     - 46.40
+   * - power by group: registers, clock tree, hold, repair and port, other logic, SRAMs (mW)
+     - 10.45, 5.42, 0.43, 3.99, 4.59, 20.02
+     - 12.42, 7.83, 0.44, 4.85, 5.48, 23.58
+     - 10.53, 6.63, 0.38, 4.15, 4.68, 20.03
    * - drop VDD / VSS
      - 1.59% / 1.25%
      - 1.90% / 1.47%
-     -
+     - 1.61% / 1.25%
    * - wire length (um)
      - 783,633
-     - 807,860
-     -
+     - 807,861
+     - 807,861
 
-The worst functional path at SS in release 1.2 ran from ``m_axi_arready`` to
-walker 14's state; at 1,000 MHz on r8 it runs from walker 1's
-``walk_level[1]`` through the AR arbiter to ``u_fabric.m_axi_araddr[7]``,
-with +27.1 ps. The worst hold moved from the
-data SRAMs' write data (release 1.2) to the fabric slots' port captures and
-fill entries.
+Worst paths. In release 1.2 the worst functional setup path at SS ran from
+the input ``m_axi_arready`` to walker 14's ``state[0]``, and the worst hold at
+FF was at the data SRAMs' write data. In release 1.3 the worst functional
+setup path at SS, in both grades, runs from walker 10's ``state[0]`` through
+the AR request's arbitration (a chain of AND gates) and the address mux (an
+AO22) to ``u_fabric.m_axi_araddr[43]``, 17 cells (+27.1 ps at 1,000 MHz,
++203.1 ps at 850 MHz); trial r8's report named walker 1's ``walk_level[1]``
+to ``m_axi_araddr[7]``, now 1.4 ps behind it at 1,000 MHz. The worst shift
+path is the feed-through from ``rst_n`` to ``snp_ready``, and the worst hold
+at FF runs from ``u_reply.slot_entries[3][36]`` to
+``u_fabric.fill_slot_entries[40]`` (+4.3 ps), with ``scan_in[7]`` to walker
+18's ``fetch_place_q[2]`` next (+4.5 ps).
 
 Against the targets
 ===================
 
-On trial r8 every target of the grade is met by the checks that were run:
-functional setup +27.1 ps against +10, hold +4.3 ps against +3, cell area
-10,770 against 11,600 um2, power 54.61 against 55.0 mW, skew 69.6 ps against
-72 ps at SS and 61.2 and 57.5 ps against 80 ps, 1,186 hold buffers with 210
-at scan inputs against 2,000 and 300, SLVT 3.9%. Release 1.3 is not released:
-a clean ``make signoff`` of the mainline has not been run on r8's flow, and
-while the sign-off command's netlist simulation misreads the reset bypass,
-such a run can end at best in SIGNOFF OPEN.
+On the release run every target of the grade is met: functional setup
++27.1 ps against +10 and slack met in every mode and corner of both grades,
+hold +4.3 ps against +3, cell area 10,770 against 11,600 um2, power 54.61
+against 55.0 mW, skew 69.6 ps against 72 ps at SS and 61.2 and 57.5 ps against
+80 ps, 1,186 hold buffers with 210 at scan inputs against 2,000 and 300, SLVT
+3.9% against 35%. Every limit of both locked files passes except the
+netlist simulation's reset run, which stands in ``signoff/pending`` as a fault
+of the sign-off command. Both verdicts are SIGNOFF OPEN, so release 1.3 is
+built by ``0ff9ab8`` but not signed off.

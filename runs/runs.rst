@@ -523,3 +523,12 @@ area from the flow's report. A record of each run follows the table.
      - 0
      - 0
      - 20,250 final
+   * - `release-1.3 <grade1000.rst>`_
+     - ``0ff9ab8``
+     - release run: clean clone, GDS, both configurations whole, 15 own checks passed; SIGNOFF OPEN at 1,000 and at 850 MHz (27 passed each, gatesim tool rows)
+     - +25.3 (sign-off +27.1; +203.1 at 850 MHz)
+     - 0
+     - +6.2 (sign-off +4.3)
+     - 0
+     - 0
+     - 20,250 final

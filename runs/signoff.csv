@@ -9,19 +9,19 @@ ptw,bench_virus_miss_rate,0.685
 ptw,bench_virus_snoop_rate,1
 ptw,bench_virus_start_ns,1585
 ptw,bench_virus_toggle,0.5
-ptw,cell_area_um2,10580.9
+ptw,cell_area_um2,10769.5
 ptw,core_area_um2,34390.1
 ptw,die_area_um2,35283.6
 ptw,excepted_endpoints,7972
 ptw,exceptions,10
-ptw,hold_slack_ns,0.001526
+ptw,hold_slack_ns,0.00426
 ptw,max_delays_ns,1.176
 ptw,period_ns,1.176
-ptw,power_mw,44.9032
-ptw,setup_slack_ns,0.08937
-ptw,synth_cells,59396
-ptw,timed_endpoints,55082
-ptw,wire_length_um,783633
+ptw,power_mw,46.3988
+ptw,setup_slack_ns,0.203143
+ptw,synth_cells,59427
+ptw,timed_endpoints,55156
+ptw,wire_length_um,807861
 ptw-eco1,bench_cycles,5546
 ptw-eco1,bench_lines_per_kcycle,953
 ptw-eco1,bench_misses_per_kcycle,952
