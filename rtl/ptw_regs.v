@@ -100,16 +100,17 @@ module ptw_regs #(
       apb_prdata <= 32'd0;
       settle <= 3'd0;
     end else if (request) begin
-      if (core_reset_seen) begin
-        request <= 1'b0;
-        ready <= 1'b1;
-        apb_pslverr <= 1'b1;
-        apb_prdata <= 32'd0;
-      end else if (acknowledge_seen) begin
+      // an answer that has left the core ends the access normally, even with the core-reset status seen
+      if (acknowledge_seen) begin
         request <= 1'b0;
         ready <= 1'b1;
         apb_pslverr <= core_error;
         apb_prdata <= core_rdata;
+      end else if (core_reset_seen) begin
+        request <= 1'b0;
+        ready <= 1'b1;
+        apb_pslverr <= 1'b1;
+        apb_prdata <= 32'd0;
       end
     end else if (start) begin
       // the core-reset status lags a released reset by up to six pclk cycles, so an access that finds it
@@ -163,7 +164,10 @@ module ptw_regs #(
     root_write <= 1'b0;
     bist_start <= 1'b0;
     if (reset) begin
-      acknowledge <= 1'b0;
+      // an answer stays up with its data until the APB side drops the request, since the APB side may be
+      // taking the data at any time before that
+      if (!request_seen)
+        acknowledge <= 1'b0;
       after_reset <= 1'b1;
       ctrl_enable <= 1'b1;
       ctrl_arcache <= 4'b0011;

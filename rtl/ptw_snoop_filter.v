@@ -55,8 +55,9 @@ module ptw_snoop_filter #(
   reg [37:0] s1_line;
   reg [7:0] s1_id;
 
+  // the port's ready is this flip-flop gated by the core reset, which asserts before the flip-flop clears
   always @(posedge clk) begin
-    s1_valid <= snp_valid && snp_ready;
+    s1_valid <= snp_valid && snp_ready && !reset;
     s1_line <= snp_data[39:2];
     s1_id <= snp_data[47:40];
   end

@@ -102,4 +102,4 @@ reason = "held by the APB side while the request is up, and read by the core sid
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.core_rdata", "u_regs.core_error"]
-reason = "held by the core side while the acknowledge is up, and read by the APB side only after the synchronized acknowledge"
+reason = "loaded only as the acknowledge rises, which then stays up, through a core reset too, until the synchronized request falls; read by the APB side only after the synchronized acknowledge, and the request falls only after that read"
