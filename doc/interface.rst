@@ -209,7 +209,7 @@ Ports
      - in
      - 12
      - ``pclk``
-     - byte address, bits [1:0] ignored
+     - byte address; an access with bits [1:0] not 0 is to an unmapped offset
    * - ``apb_pwdata``
      - in
      - 32
@@ -437,7 +437,9 @@ A reply is sent at each edge with ``rsp_valid`` and ``rsp_ready`` high. Once
 ``rsp_valid`` is high, it stays high and ``rsp_data`` stays unchanged until the
 reply is taken, except in a core reset. A new reply can be offered in the cycle
 after a reply is taken, so one reply per cycle can be sent. Replies come in any
-order, and the tag identifies each one.
+order, and the tag identifies each one. No bound holds on the wait of one miss
+while misses are offered faster than replies are taken, and each is answered
+once that load stops.
 
 Snoop port
 ==========
@@ -462,9 +464,11 @@ restarts exactly these walks:
   line.
 
 Because consumed lines are compared on PA[21:6] alone, a walk that never used
-the line can be restarted. No other walk is restarted. A restarted walk reads
-its lines again through the cache, so a restart shows at the AXI port as a line
-read again, after the beat of an outstanding read has been taken and dropped.
+the line can be restarted. A walk has no bound on its restarts while matching
+snoops keep coming, and finishes once they stop. No other walk is restarted. A
+restarted walk reads its lines again through the cache, so a restart shows at
+the AXI port as a line read again, after the beat of an outstanding read has
+been taken and dropped.
 The effect on replies is given in Ordering.
 
 AXI read port
@@ -483,7 +487,9 @@ room, outside core reset. The head beat waits while cache hits read the data
 SRAMs, for at most 15 cycles, and a leaf line or a bus error also waits for room
 in the completion queue, so ``m_axi_rready`` can stay low for as long as
 ``rsp_ready`` is held low. The ARID generation is held in flip-flops without
-reset and advances by one at each release of the core reset. A beat whose
+reset and advances by one at the ``clk`` edge at which the readies rise after a
+core reset, so a release that ``rst_n`` cuts short before that edge does not
+advance it. A beat whose
 ``m_axi_rid`` has another generation, or names a walker with no read of the
 current generation outstanding, is taken and dropped. A beat taken for an
 aborted walk is dropped too, with its response.
@@ -496,7 +502,8 @@ register. ``apb_pready`` is low in the access phase while the request crosses
 to the ``clk`` domain and back, and is high for the one cycle in which the
 access ends. With ``clk`` at its functional period, ``apb_pready`` rises within
 6 ``pclk`` cycles of the first cycle of the access phase, or within 10 for an
-access that starts in the first 6 ``pclk`` cycles after ``rst_n`` rises.
+access that starts in the first 6 ``pclk`` cycles after ``rst_n`` rises and for
+the first access after an APB reset.
 ``apb_prdata`` is valid with ``apb_pready`` on a read and has no defined value
 at other times.
 
@@ -724,11 +731,16 @@ testbench must accept both.
      - The install evicts the filter way written less recently, and the line
        it names leaves the cache. No walk waits and none is aborted. A later
        lookup of that line misses and reads it again.
+   * - an install while lookups take the tag SRAM
+     - An install needs two cycles without a lookup in L1, one for its tag row
+       read and a later one for its write. One not completed 31 cycles after
+       reaching the head of the install buffer is dropped, and its line stays
+       uncached.
    * - an install to a filter set held by a snoop in S1 to S3, or with a
        snoop in S1 every cycle
      - The install waits until the snoop has left S3, so the snoop clears only
-       the entry it read. An install not completed 31 cycles after reaching the
-       head of the install buffer is dropped, and the line stays uncached.
+       the entry it read. An install kept waiting this way is dropped as in the
+       row above.
    * - an abort with an AXI read outstanding
      - The beat is taken when it returns and dropped with its response, so a
        bus error in it is not reported. The walk's cache way reservation is
@@ -757,8 +769,8 @@ testbench must accept both.
      - ``apb_pready`` stays low and the access is abandoned. A write already
        passed to the core takes effect or not (a ``ROOT`` write that takes
        effect aborts its walks as usual). The first access after the release
-       completes normally, possibly with ``apb_pready`` later while the
-       handshake returns to idle.
+       completes normally, within 10 ``pclk`` cycles of the first cycle of its
+       access phase.
    * - a root write while walks of that context are in flight
      - All walks of the context, including followers, draining walks and walks
        with a read outstanding, are aborted before ``apb_pready`` rises, and
@@ -794,7 +806,9 @@ after ``rst_n`` rises, or the third where ``rst_n`` rises close to an edge, and
 the APB domain likewise on ``pclk``. ``miss_ready``, ``snp_ready`` and
 ``m_axi_rready`` rise at the next ``clk`` edge, and that cycle is the first
 cycle after the core reset ends. Each reset must be held low for at least 2
-cycles of its clock, with that clock running. No port takes a transfer while
+cycles of its clock, with that clock running. An APB access made while ``clk``
+is stopped within 4 ``pclk`` cycles after ``rst_n`` rises may end with
+``apb_pslverr`` = 1 and no effect. No port takes a transfer while
 the logic behind it is in reset.
 
 .. list-table::
@@ -828,7 +842,9 @@ the logic behind it is in reset.
      - accesses end with ``apb_pslverr`` = 1
      - an access whose access phase starts in any ``pclk`` cycle after
        ``rst_n`` rises ends normally, if the core reset lasted 3 ``pclk``
-       cycles or more
+       cycles or more. After a shorter core reset, an access whose access phase
+       starts within 3 ``pclk`` cycles of ``rst_n`` rising may instead end with
+       ``apb_pslverr`` = 1 and no effect
    * - registers
      - reset values
      - reset values
@@ -840,8 +856,9 @@ because they are gated by the reset synchronizer's output.
 With ``presetn`` low and ``rst_n`` high, ``apb_pready``, ``apb_pslverr`` and
 ``apb_prdata`` are 0 from the first rising edge of ``pclk`` after ``presetn``
 falls, and the APB inputs are ignored. The ``clk`` ports and the
-registers are unaffected. An access may start in the first ``pclk`` cycle after
-the APB reset ends and completes normally.
+registers are unaffected. The first access may have its setup phase in
+the ``pclk`` cycle that follows the edge at which the APB domain leaves reset,
+and completes normally.
 
 With both resets low, as at power-up, each flip-flop with a reset takes its
 reset value. ``m_axi_arvalid`` is low from the third rising edge of ``clk``

@@ -156,9 +156,10 @@ which a follower is allocated counts for that follower. A walk accepts merges
 decided before the cycle in which it consumes its leaf line or faults, because
 the reply unit may start to drain its list in the next cycle.
 
-The skid buffer stops accepting (``miss_ready`` low) while the head miss cannot
-be decided: no free walker for an allocation, no room in the miss buffer for a
-merge, ``CTRL.ENABLE`` at 0, BIST running, or core reset.
+``miss_ready`` is low while the head miss cannot be decided (no free walker for
+an allocation, or no room in the miss buffer for a merge), while
+``CTRL.ENABLE`` is 0 or BIST runs, and in core reset. Misses already in the
+skid buffer are decided with ``CTRL.ENABLE`` at 0.
 
 Lookup
 ------
@@ -368,8 +369,8 @@ because ASAP7 scan flip-flops have no asynchronous reset. Datapath registers
 that need no reset have none. A core reset alone clears walks, cache and filter
 valid bits, miss lists, queues and registers. It keeps the acks of accepted
 snoops, holds a presented AR until accepted, and advances the ARID generation
-(flip-flops without reset) at its release, so that beats of older reads are
-accepted and dropped. When the APB reset is asserted during a core reset, as
+(flip-flops without reset) at the ``clk`` edge at which the readies rise after
+it, so that beats of older reads are accepted and dropped. When the APB reset is asserted during a core reset, as
 the chip's power-on reset always does, an offered AR is cleared instead,
 because at power-on the AR register may hold any value and the fabric is in
 reset too. The APB reset reaches the core domain for this through a two-flop
@@ -736,6 +737,12 @@ rate from cache hits. The ``virus`` run gives the activity for power and is
 described below. Each finding of the design review names the run that covers it
 (Design review). The bench also asserts the snoop ack bound and valid and ready
 stability on the reply and AR ports in every run.
+
+The ``workload`` run offers a miss in every cycle, in groups of four that share
+one leaf line, consecutive groups on distinct leaf lines of 32 L3 tables under
+four cached L2 lines. The fabric returns each line 20 to 40 cycles after its AR,
+and ``rsp_ready`` and ``m_axi_arready`` stay high. The target applies to the
+rate that this traffic sustains.
 
 Power virus
 -----------
