@@ -368,7 +368,8 @@ and synchronous release. All other flip-flops reset synchronously from it,
 because ASAP7 scan flip-flops have no asynchronous reset. Datapath registers
 that need no reset have none. A core reset alone clears walks, cache and filter
 valid bits, miss lists, queues and registers. It keeps the acks of accepted
-snoops, holds a presented AR until accepted, and advances the ARID generation
+snoops, keeps the answer to an APB access up with its data until the APB side
+drops the request, holds a presented AR until accepted, and advances the ARID generation
 (flip-flops without reset) at the ``clk`` edge at which the readies rise after
 it, so that beats of older reads are accepted and dropped. When the APB reset is asserted during a core reset, as
 the chip's power-on reset always does, an offered AR is cleared instead,

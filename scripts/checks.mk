@@ -18,7 +18,7 @@ $(BUILD)/detail/ptw.v: $(BUILD)/detail/ptw.odb ;
 # the testbench's power virus run with the probe of the walkers and the macro pins
 VIRUS_SOURCES = tb/ptw_tb_pkg.sv tb/ptw_ref_model.sv tb/ptw_tb.sv tests/virus_macros_tb.sv $(SRAM_MODELS) $(RTL)
 
-.PHONY: four-state scan-shift virus-macros check-cases-sim reset-netlist check-cases-reset
+.PHONY: four-state scan-shift virus-macros check-cases-sim reset-netlist check-cases-reset regs-answer check-cases-regs
 
 # four-state simulation of the RTL: no control output unknown from reset on
 four-state:
@@ -93,4 +93,30 @@ check-cases-reset:
 		elif grep -q '^ERROR.*test_mode high' $(CHECKS)/$$(basename $$case)/log; \
 		then echo "$$case: failed as it must"; grep -m2 '^ERROR' $(CHECKS)/$$(basename $$case)/log; \
 		else echo "$$case: failed for another reason"; tail -5 $(BUILD)/$$(basename $$case).log; exit 1; fi; \
+	done
+
+# the register unit with both reset synchronizers, probed inside: core_rdata and core_error hold from the
+# core's acknowledge until the APB access ends, for a read across a core reset of 2 clk cycles whose start is
+# swept over the access; REGS_ANSWER_RTL names another copy of the RTL for a bad input
+REGS_ANSWER_RTL ?= rtl
+REGS_ANSWER_OUT ?= $(CHECKS)/regs_answer
+regs-answer:
+	rm -rf $(REGS_ANSWER_OUT) && mkdir -p $(REGS_ANSWER_OUT)
+	status=0; \
+	$(call simulate,tests/regs_answer_tb.sv $(addprefix $(REGS_ANSWER_RTL)/,ptw_regs.v ptw_reset_sync.v ptw_sync.v),,regs_answer_tb,$(SIM_SEED),$(REGS_ANSWER_OUT)/log) || status=$$?; \
+	grep -E '^(ERROR|FATAL|PROBE)' $(REGS_ANSWER_OUT)/log | tail -3; \
+	[ $$status -eq 0 ] && ! grep -q -E '^(ERROR|FATAL)' $(REGS_ANSWER_OUT)/log && grep -q '^PROBE PASS' $(REGS_ANSWER_OUT)/log
+
+# the probe on its bad input: the register unit that answers a request again after a core reset must fail
+# on a changed answer
+check-cases-regs:
+	@for case in tests/cases/regs_answer_*; do \
+		out=$(CHECKS)/cases/$$(basename $$case); \
+		rm -rf $$out && mkdir -p $$out; \
+		sh scripts/four_state.sh patch $$case $$out || exit 1; \
+		if $(MAKE) -s regs-answer REGS_ANSWER_RTL=$$out/rtl REGS_ANSWER_OUT=$$out/probe > $$out/make.log 2>&1; \
+		then echo "$$case: passed, but must fail"; exit 1; \
+		elif grep '^ERROR' $$out/probe/log | grep -q -F -- "$$(cat $$case/expect)"; \
+		then echo "$$case: failed as it must"; grep -m2 '^ERROR' $$out/probe/log; tail -n 2 $$out/probe/log; \
+		else echo "$$case: failed for another reason"; tail -5 $$out/make.log; exit 1; fi; \
 	done

@@ -16,6 +16,9 @@ step four-state make four-state
 # virus activity at the walkers and the macros
 step virus-macros make virus-macros
 
+# the register unit's answer across a short core reset
+step regs-answer make regs-answer
+
 # flow through global placement, with its setup, floorplan, equivalence and early checks
 step setup-check make setup-check
 step check-floorplan make check-floorplan
@@ -27,5 +30,6 @@ step check-cases make check-cases
 step scan-shift make scan-shift SCAN_NETLIST=build/place/ptw.v
 step check-cases-sim make check-cases-sim SCAN_NETLIST=build/place/ptw.v
 step check-cases-hold make check-cases-hold
+step check-cases-regs make check-cases-regs
 
 summary ci

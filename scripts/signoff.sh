@@ -18,6 +18,7 @@ own_checks() {
   # own checks on the final layout and the RTL
   step four-state make four-state
   step virus-macros make virus-macros
+  step regs-answer make regs-answer
   step scan-shift make scan-shift SCAN_NETLIST=build/final/ptw.v
   step clock-skew make clock-skew
   step vt-mix make vt-mix
@@ -34,6 +35,7 @@ own_checks() {
   step check-cases-sim make check-cases-sim SCAN_NETLIST=build/final/ptw.v
   step check-cases-hold make check-cases-hold
   step check-cases-reset make check-cases-reset
+  step check-cases-regs make check-cases-regs
   summary own-checks
 }
 own_checks > build/signoff_own.log 2>&1 &
