@@ -225,6 +225,22 @@ module ptw_tb;
   longint apb_finished;
   bit apb_abandoned;
 
+  // transfers offered as rst_n falls, and the edges that take and answer them
+  bit watch_on = 1'b0;
+  bit [7:0] watched_snoop = 8'd0;
+  bit [19:0] watched_tag = 20'd0;
+  longint watched_snoop_taken[$];
+  longint watched_snoop_acks[$];
+  longint watched_miss_taken[$];
+  longint watched_replies[$];
+
+  // clk edges as applied, and the times of a read across a core reset
+  realtime clk_edge_time = 0.0;
+  realtime clk_period_seen = 1.0;
+  realtime access_edge_time = 0.0;
+  realtime reset_fall_time = 0.0;
+  realtime read_end_time = 0.0;
+
   // table building: content that a walk may have seen changes only by a store with its snoop
   bit page_taken[bit [31:0]];
   bit page_linked[bit [31:0]];
@@ -865,6 +881,10 @@ module ptw_tb;
     task automatic core_reset_assert();
       @(negedge clk);
       #(period_ns * 0.1);
+      core_reset_fall();
+    endtask
+
+    function automatic void core_reset_fall();
       // resets with no read between them each advance the generation once more
       if (ar_seen_since_reset || !ar_seen_before_reset) begin
         ar_seen_before_reset = reads_issued > 0;
@@ -878,11 +898,15 @@ module ptw_tb;
       model.core_reset(cycle);
       expected_arcache = 4'b0011;
       expected_arprot = 3'b000;
-    endtask
+    endfunction
 
     task automatic core_reset_release();
       @(negedge clk);
       #(period_ns * 0.2);
+      core_reset_rise();
+    endtask
+
+    task automatic core_reset_rise();
       rst_n = 1'b1;
       reset_release_cycle = cycle;
       releases_since_read++;
@@ -2717,6 +2741,129 @@ module ptw_tb;
         set_root(4'(c), pool_root[c]);
     endtask
 
+    // a snoop and a miss offered in the cycle in which rst_n falls, before_fraction of a period ahead of the
+    // edge E1 at which the readies are already low; both are offered until taken after the reset
+    task automatic offer_at_reset_fall_round(real before_fraction, int low_cycles);
+      string what;
+      wait_quiet(5000, 4);
+      snoop_only(random_data_line());
+      push_target(make_target(4'd15, 36'(rng64())));
+      @(posedge clk);
+      #(clk_period_seen * (1.0 - before_fraction));
+      if (snp_valid !== 1'b1 || miss_valid !== 1'b1)
+        fail($sformatf("snoop or miss not offered in the cycle of the core reset (snp_valid %b miss_valid %b)",
+                       snp_valid, miss_valid));
+      watched_snoop = snp_data[47:40];
+      watched_tag = miss_data[63:44];
+      watched_snoop_taken.delete();
+      watched_snoop_acks.delete();
+      watched_miss_taken.delete();
+      watched_replies.delete();
+      watch_on = 1'b1;
+      core_reset_fall();
+      #(low_cycles * clk_period_seen);
+      core_reset_rise();
+      wait_quiet(5000, 8);
+      watch_on = 1'b0;
+
+      what = $sformatf("rst_n fell %0.0f ps before E1 at %0d, low %0d cycles, released at %0d",
+                       1000.0 * before_fraction * clk_period_seen, reset_assert_cycle, low_cycles, reset_release_cycle);
+      if (watched_snoop_taken.size() != 1 || watched_snoop_taken[0] < reset_release_cycle)
+        fail($sformatf("snoop id %02h offered as rst_n fell taken %0d times, first at %0d (%s)", watched_snoop,
+                       watched_snoop_taken.size(), watched_snoop_taken.size() > 0 ? watched_snoop_taken[0] : -1, what));
+      foreach (watched_snoop_acks[i])
+        if (watched_snoop_taken.size() == 0 || watched_snoop_acks[i] < watched_snoop_taken[0])
+          fail($sformatf("snoop id %02h acked at %0d before it was taken after the reset (%s)", watched_snoop,
+                         watched_snoop_acks[i], what));
+      if (watched_snoop_acks.size() != 1)
+        fail($sformatf("snoop id %02h offered as rst_n fell acked %0d times (%s)", watched_snoop,
+                       watched_snoop_acks.size(), what));
+      if (watched_miss_taken.size() != 1 || watched_miss_taken[0] < reset_release_cycle)
+        fail($sformatf("miss tag %05h offered as rst_n fell taken %0d times, first at %0d (%s)", watched_tag,
+                       watched_miss_taken.size(), watched_miss_taken.size() > 0 ? watched_miss_taken[0] : -1, what));
+      foreach (watched_replies[i])
+        if (watched_miss_taken.size() == 0 || watched_replies[i] <= watched_miss_taken[0])
+          fail($sformatf("reply to miss tag %05h at %0d before the miss was taken after the reset (%s)", watched_tag,
+                         watched_replies[i], what));
+      if (watched_replies.size() != 1)
+        fail($sformatf("miss tag %05h offered as rst_n fell got %0d replies (%s)", watched_tag,
+                       watched_replies.size(), what));
+    endtask
+
+    // points of the cycle from 1 ps to 900 ps before E1 at 1 ns, kept off the clk edges
+    task automatic offer_at_reset_fall_test();
+      real points[10] = '{0.001, 0.01, 0.05, 0.15, 0.3, 0.45, 0.55, 0.7, 0.8, 0.9};
+      int lengths[3] = '{2, 5, 10};
+      set_knobs(0, 100, 100, 10, 30);
+      foreach (lengths[k])
+        foreach (points[i])
+          offer_at_reset_fall_round(points[i], lengths[k]);
+      for (int c = 0; c < 15; c++)
+        set_root(4'(c), pool_root[c]);
+    endtask
+
+    // a read of ROOT[1] across a core reset of 2 clk cycles, whose start is swept in 250 ps steps from
+    // the rise of apb_penable to 55 ns after the first pclk edge of the access phase, past the access's
+    // end. The 1 ps offset keeps rst_n off the pclk edges, and off the clk edges at the sign-off periods.
+    task automatic root_read_across_short_reset();
+      bit [31:0] data;
+      bit slverr;
+      bit [31:0] root;
+      int pending;
+      int pending_errors;
+      wait_quiet();
+      pending = 0;
+      pending_errors = 0;
+      for (int step = 0; step <= 240; step++) begin
+        root = new_page();
+        set_root(4'd1, root);
+        fork
+          begin
+            apb_access(1'b0, REG_ROOT + 12'd4, 32'd0, data, slverr);
+            read_end_time = $realtime - pclk_period_ns / 2.0;
+          end
+          begin
+            @(posedge apb_penable);
+            #(0.25 * step + 0.001);
+            reset_fall_time = $realtime;
+            core_reset_fall();
+            #(2.0 * clk_period_seen);
+            core_reset_rise();
+          end
+          begin
+            @(posedge apb_penable);
+            @(posedge pclk);
+            access_edge_time = $realtime;
+          end
+        join
+
+        // The core answers within a few clk cycles of the pclk edge that passes the request to it, which
+        // is the first or, in Verilator runs, the second edge of the access phase. A reset that starts two
+        // pclk periods after the first edge therefore finds the acknowledge sent, and the read must end
+        // normally. A reset before then may also let the read be carried out after it, from the reset value.
+        if (slverr ? data != 32'd0
+                   : data != root && !(data == 32'd0 && reset_fall_time < access_edge_time + 2.0 * pclk_period_ns))
+          fail($sformatf("read of ROOT[1] across a 2-cycle core reset starting %0.3f ns after the first access edge: pslverr %0d data %08h, root was %08h",
+                         reset_fall_time - access_edge_time, slverr, data, root));
+        else if (reset_fall_time >= access_edge_time + 2.0 * pclk_period_ns && (slverr || data != root))
+          fail($sformatf("read of ROOT[1] across a 2-cycle core reset starting %0.3f ns after the first access edge, with the access ending at %0.3f ns: pslverr %0d data %08h, expected a normal end with %08h",
+                         reset_fall_time - access_edge_time, read_end_time - access_edge_time, slverr, data, root));
+        if (reset_fall_time < read_end_time) begin
+          pending++;
+          if (slverr)
+            pending_errors++;
+        end
+        while (core_in_reset)
+          tick();
+        tick(20);
+      end
+      note($sformatf("%0d of 241 reads were pending as the core reset started, %0d of them ended with pslverr",
+                     pending, pending_errors));
+      set_ctrl(1'b1, 4'b0011, 3'b000);
+      for (int c = 0; c < 15; c++)
+        set_root(4'(c), pool_root[c]);
+    endtask
+
     // with test_mode high the APB domain leaves reset as presetn rises, so a core reset that starts 12 ns
     // later finds the APB domain out of reset and keeps an offered AR; through the synchronizer the APB
     // domain would still be in reset and the AR would be withdrawn
@@ -2859,6 +3006,8 @@ module ptw_tb;
       random_traffic(200, 10, 0);
       wait_quiet();
       short_reset_during_access();
+      offer_at_reset_fall_test();
+      root_read_across_short_reset();
       reset_bypass_test();
       random_traffic(200, 10, 0);
       wait_quiet();
@@ -3358,6 +3507,23 @@ module ptw_tb;
     end
     snoop_ready_last = snp_ready;
   end
+
+  always @(posedge clk) begin
+    clk_period_seen <= $realtime - clk_edge_time;
+    clk_edge_time <= $realtime;
+  end
+
+  always @(posedge clk)
+    if (watch_on) begin
+      if (snp_valid && snp_ready === 1'b1 && snp_data[47:40] == watched_snoop)
+        watched_snoop_taken.push_back(cycle);
+      if (snp_ack_valid === 1'b1 && snp_ack_id === watched_snoop)
+        watched_snoop_acks.push_back(cycle);
+      if (miss_valid && miss_ready === 1'b1 && miss_data[63:44] == watched_tag)
+        watched_miss_taken.push_back(cycle);
+      if (rsp_valid === 1'b1 && rsp_ready && rsp_data[95:76] === watched_tag)
+        watched_replies.push_back(cycle);
+    end
 
   // readies in reset, unknown control outputs
   always @(posedge clk) begin
