@@ -81,7 +81,10 @@ proc balance_clock {prefix placed window} {
         $buffer setPlacementStatus PLACED
         if {$placed} { estimate_parasitics -placement }
 
-        # the least delay that reaches the window, else the most that stays no later than the latest
+        # on the placement, the least delay that reaches the window, since the routes move each group by up to
+        # 16 ps; on extracted routes, the smallest cell that brings the group into the window, since every place
+        # in it serves the skew alike and a smaller cell draws less power; else the most delay that stays no later
+        # than the latest
         set choice {}
         foreach cell $::clock_delay_cells {
             $buffer swapMaster [$db findMaster $cell]
@@ -93,7 +96,8 @@ proc balance_clock {prefix placed window} {
                 continue
             }
             lassign $choice - best_low - best_inside
-            if {($inside && (!$best_inside || $new_low < $best_low)) || (!$inside && !$best_inside && $new_low > $best_low)} {
+            if {($inside && !$best_inside) || ($inside && $placed && $new_low < $best_low)
+                    || (!$inside && !$best_inside && $new_low > $best_low)} {
                 set choice [list $cell $new_low $new_high $inside]
             }
         }

@@ -22,8 +22,9 @@ foreach {layer adjustment} $layer_adjustment {
 # (+2.3 against +6.0 ps at FF on the data SRAMs' write data in trial r2), where registers agreed within 2 ps
 set sram_clock_pins [lmap inst [get_cells -filter "ref_name =~ fakeram*" *] { get_pins [get_full_name $inst]/clk }]
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_extra}] $sram_clock_pins
-# registers and clock gates that capture an input port keep more as well
-set port_inputs [get_ports -filter "direction == input" {miss_* rsp_* snp_* m_axi_* apb_*}]
+# registers and clock gates that capture an input port keep more as well, the first register of each scan chain
+# among them (scan_in[6] read +1.7 ps at FF in sign-off where the flow read +6.1)
+set port_inputs [get_ports -filter "direction == input" {miss_* rsp_* snp_* m_axi_* apb_* scan_in*}]
 set port_clock_pins {}
 foreach end [get_fanout -from $port_inputs -endpoints_only -flat] {
     set inst [get_full_name [get_cells -of_objects $end]]
@@ -88,6 +89,37 @@ foreach round {1 2 3} {
         incr delays [balance_clock clock_delay_${round} 0 $window]
     }
     puts "eco: round $round, $delays clock delay buffers in all"
+
+    # no scan enable buffer below the leaves' size: the router's timer reads the slew under a weak buffer at about
+    # half of sign-off's, and a BUFx2 that repair left under eight enable buffers read 0.323 ns at SS in sign-off,
+    # against 0.32
+    if {$round == 1} {
+        set enable_master [$db findMaster $scan_enable_buffer]
+        set resized 0
+        foreach object [scan_enable_tree] {
+            if {![string match *dbInst* $object] || [$object isDoNotTouch]} continue
+            if {![regexp {^BUFx(2|3)_} [[$object getMaster] getName]]} continue
+            $object swapMaster $enable_master
+            incr resized
+        }
+        puts "eco: $resized scan enable buffers resized to $scan_enable_buffer"
+    }
+
+    # power recovery from the spare setup slack before the repair round, in the first round alone, with the scan
+    # enable's tree kept as in setup repair
+    if {$round == 1} {
+        set kept {}
+        foreach object [scan_enable_tree] {
+            if {![$object isDoNotTouch]} {
+                $object setDoNotTouch 1
+                lappend kept $object
+            }
+        }
+        repair_timing -recover_power 100 -setup_margin $setup_margin
+        foreach object $kept {
+            $object setDoNotTouch 0
+        }
+    }
 
     # repair round
     repair_design -slew_margin $slew_margin
