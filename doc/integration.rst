@@ -33,17 +33,26 @@ routes are new. Its release run, one ``make signoff`` on a clean clone of that
 commit, gave SIGNOFF PASS with 28 checks passed and every scripted check
 passing (run record "Hold, area and power recovery", section Release run).
 
-Release 1.3, the 1,000 MHz grade (Loure-PTW 1,000 MHz grade plan), is not
-released yet. Its RTL is release 1.2's, and the mainline flow builds its whole
-layout with ``clk`` at 1.000 ns. Its outline, pins, pin order, macro places,
-power grid, bumps and port budgets in absolute time are those of the earlier
-releases. The one layout is judged at 1.000 ns and at 1.176 ns, and its views
-are made from the 1,000 MHz constraints. The figures in this document are
-release 1.2's from its release run, except where a sentence names the release
-run of 1.3 (a clean build of ``0ff9ab8``) or a trial of the run record
-"1,000 MHz grade". The release run rebuilt trial r8's layout with the same
-figures in every check; trial r6 differs from it only by the hold buffers of
-the last repair round on extracted wires.
+Release 1.3 (commit ``0ff9ab8``), the 1,000 MHz grade (Loure-PTW 1,000 MHz
+grade plan), has release 1.2's RTL, and its flow builds the whole layout with
+``clk`` at 1.000 ns. Its outline, pins, pin order, macro places, power grid,
+bumps and port budgets in absolute time are those of the earlier releases.
+The one layout is judged at 1.000 ns and at 1.176 ns, and its views are made
+from the 1,000 MHz constraints. Its release run gave SIGNOFF OPEN in both
+grades, open only by the sign-off command's netlist simulation of the reset
+run, so it is built and not signed off.
+
+Release 1.4 (commit ``6865832``), the mainline, is release 1.3 with two
+reset handshake mends in the RTL (a snoop offered as ``rst_n`` falls is not
+taken, and the answer to an APB access stays up through a core reset until
+the APB side drops the request; Loure-PTW interface, sections Resets and
+Collisions). The flow lays it out again from synthesis in the same way and
+judges it in both grades, and its outline, pins, pin order, macro places,
+power grid, bumps and port budgets are those of release 1.3. It is built and
+not signed off for the same reason as release 1.3. The figures in this
+document are release 1.2's from its release run, except where a sentence
+names the release run of 1.3 (a clean build of ``0ff9ab8``) or of 1.4 (a
+clean build of ``6865832``).
 
 Release 1.1's own figures, from the third release run of the run record
 "ECO 1: install wait", for a chip that still takes that release:
@@ -412,19 +421,20 @@ estimates.
    * - static drop, VSS
      - 1.25% (8.76 mV), against 2.4%
 
-In the release run of 1.3 at 1,000 MHz, with the virus run's clock at
-0.995 ns, the sign-off command read 54.6 mW, of which 23.58 mW SRAM and
-7.8 mW clock, and a drop of 1.90% (13.33 mV) on VDD and 1.47% (10.30 mV) on
-VSS; the maps are kept as ``ir1000_VDD.png`` and ``ir1000_VSS.png``. Its
-850 MHz configuration read 46.4 mW on the same layout, of which 20.03 mW
-SRAM and 6.6 mW clock, and a drop of 1.61% (11.30 mV) on VDD and 1.25%
-(8.72 mV) on VSS.
+In the release run of 1.4 at 1,000 MHz, with the virus run's clock at
+0.995 ns, the sign-off command read 54.6 mW, of which 23.57 mW SRAM and
+8.3 mW clock, and a drop of 1.93% (13.49 mV) on VDD and 1.33% (9.34 mV) on
+VSS. Its 850 MHz configuration read 46.4 mW, of which 20.02 mW SRAM and 7.0 mW clock, and a drop of 1.64% (11.45 mV) on VDD and 1.13% on VSS, on the same layout. Release
+1.3's release run read 54.6 mW and 1.90% and 1.47% at 1,000 MHz, and 46.4 mW
+and 1.61% and 1.25% at 850 MHz; its maps are kept as ``ir1000_VDD.png`` and
+``ir1000_VSS.png``.
 
 The drop map of each rail, drawn to the limit, comes from the release run's
 voltage table (``make ir-maps`` after a whole sign-off run) and is kept with
-the run records as ``ir_VDD.png`` and ``ir_VSS.png``. The highest drop of both
-rails lies 25 to 50 um from the south edge in the east half, over the R data
-path, at x = 250 to 275 um for VDD and x = 200 to 225 um for VSS. The worst
+the run records as ``ir_VDD.png`` and ``ir_VSS.png``, from the 1,000 MHz run
+of release 1.4. The highest drop of both rails lies in the east half over the
+R data path, at x = 250 to 275 um, within 25 um of the south edge for VDD and
+50 to 75 um from it for VSS. The worst
 regions of release 1.0 are listed in the run record "Power virus drop".
 
 Hand-off views
@@ -532,17 +542,18 @@ Known limits
   because at exactly 1.000 ns the testbench's search for an APB start clear
   of the ``clk`` edges never ends (Loure-PTW 1,000 MHz grade plan, section
   Constraints). Its power is therefore read at 1,005 MHz.
-- The project's skew check keeps 10.4 ps of margin to the 80 ps limit and
-  2.4 ps to the 72 ps goal at SS in the release run of 1.3 (69.6 ps). The
-  balance reads each register's later edge, and the latest leaves are driven by buffers
-  whose falling edge comes about 7 ps after the rising one.
-- Hold keeps +4.3 ps at FF at sign-off in the release run of 1.3, and the
-  timing model comparison reads +6.2 ps inside the block at FF on that run's
-  layout (+6.1 ps on trial r6, see Clocks).
+- The project's skew check keeps 8.5 ps of margin to the 80 ps limit and
+  0.5 ps to the 72 ps goal at SS in the release run of 1.4 (71.5 ps). The
+  balance reads each register's later edge, and the latest leaves are driven
+  by buffers whose falling edge comes about 7 ps after the rising one.
+- Hold keeps +5.2 ps at FF at sign-off in the release run of 1.4, and the
+  timing model comparison reads +6.1 ps inside the block at FF on that run's
+  layout.
 - The sign-off command's netlist simulation fails the reset run's bypass case
-  on release 1.3's netlists, reading a NAND of ``test_mode`` and ``presetn``
-  as 1 with both inputs at 1; the project's simulator passes the run on the
-  same netlists (``make reset-netlist``).
+  on the netlists of releases 1.3 and 1.4, reading a NAND of ``test_mode``
+  and ``presetn`` as 1 with both inputs at 1 (traced on release 1.3's); the
+  project's simulator passes the run on the same netlists (``make
+  reset-netlist``).
 - SRAM timing and power rest on typical-only views, so the SS and FF models,
   the power and the drop are estimates at every path through a macro.
 - A lookup of a line that waits in the install buffer parks until that

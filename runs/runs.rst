@@ -532,3 +532,66 @@ area from the flow's report. A record of each run follows the table.
      - 0
      - 0
      - 20,250 final
+   * - `repair-t1 <reset_repair.rst>`_
+     - ``66d55ca``
+     - GDS, sign-off slack, electrical and power: slew failed at four scan enable pins, 55.52 mW
+     - +26.3 (sign-off +32.7)
+     - 0
+     - +4.0 (sign-off +4.3)
+     - 0
+     - 0
+     - -
+   * - `repair-t3 <reset_repair.rst>`_
+     - ``cb0eac4 and flow changes``
+     - GDS, sign-off slack, electrical and power: register fence, 56.73 mW, set aside
+     - +51.4 (sign-off +48.9)
+     - 0
+     - +6.1 (sign-off +3.9)
+     - 0
+     - 0
+     - -
+   * - `repair-t4 <reset_repair.rst>`_
+     - ``cb0eac4 and flow changes``
+     - GDS, sign-off slack, electrical and power: balance resizing, 55.33 mW, skew 75.4 ps, set aside
+     - +26.9 (sign-off +27.7)
+     - 0
+     - +6.1 (sign-off +0.2)
+     - 0
+     - 0
+     - -
+   * - `repair-t6 <reset_repair.rst>`_
+     - ``cb0eac4 and flow changes``
+     - GDS, sign-off slack, electrical and power: smallest delay cells on the routes, 55.01 mW
+     - +25.3 (sign-off +36.8)
+     - 0
+     - +1.1 (sign-off +1.7)
+     - 0
+     - 0
+     - -
+   * - `repair-t7 <reset_repair.rst>`_
+     - ``cb0eac4 and flow changes``
+     - GDS, sign-off slack, electrical and power: scan chain heads with the port hold margin, 55.008 mW
+     - +25.3 (sign-off +36.9)
+     - 0
+     - +2.5 (sign-off +4.9)
+     - 0
+     - 0
+     - -
+   * - `repair-t8 <reset_repair.rst>`_
+     - ``cb0eac4 and flow changes``
+     - GDS, sign-off slack, electrical and power: power recovery, 54.64 mW, every target met
+     - +18.0 (sign-off +28.0)
+     - 0
+     - +2.4 (sign-off +5.2)
+     - 0
+     - 0
+     - 20,184 final
+   * - `release-1.4 <reset_repair.rst>`_
+     - ``6865832``
+     - release run: clean clone, GDS, both configurations whole, 17 own checks passed; SIGNOFF OPEN at 1,000 and at 850 MHz (27 passed each, gatesim tool rows)
+     - +18.0 (sign-off +28.0; +183.3 ps at 850 MHz)
+     - 0
+     - +2.4 (sign-off +5.2)
+     - 0
+     - 0
+     - 20,184 final
